@@ -1,0 +1,25 @@
+# Abstract, netlists and parasitics of the routed block for chip integration
+
+source $::env(PROJECT_DIR)/flow/views.tcl
+set out $::env(VIEWS_OUT)
+
+read_db $::env(VIEWS_IN)/6_final.odb
+
+# Abstract
+# Every layer that the block draws on, TopMetal1 included, is blocked over
+# the extent of its shapes. TopMetal2 stays free for the chip grid, which lands on the
+# TopMetal1 supply pins through TopVia2.
+write_abstract_lef -bloat_occupied_layers $out/nprach_top.lef
+
+# Netlists
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+write_verilog -remove_cells $fill_cells $out/nprach_top.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/nprach_top.pg.v
+
+# Parasitics
+# The kit's rules hold a single model, so the block is extracted once at
+# nominal RC and both timing views read the same SPEF. Extraction drops the
+# router's patches from the wires in memory, so it runs last.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/nprach_top.spef
