@@ -20,11 +20,11 @@ export SYNTH_ODB
 
 SYNTH_INPUTS := flow/config.mk constraints/nprach_func.sdc $(VERILOG_FILES)
 FLOORPLAN_INPUTS := $(SYNTH_ODB) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/settings.tcl flow/views.tcl
-GLOBAL_PLACE_INPUTS := $(FLOW)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc
+GLOBAL_PLACE_INPUTS := $(FLOW)/2_floorplan.odb flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc
 PLACE_INPUTS := $(FLOW)/3_global_place.odb flow/place.tcl flow/place_report.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc
-CTS_INPUTS := $(FLOW)/3_place.odb flow/cts.tcl flow/cts_report.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
-  constraints/nprach_func.sdc
+CTS_INPUTS := $(FLOW)/3_place.odb flow/cts.tcl flow/cts_report.tcl flow/shift_repair.tcl flow/corners.tcl \
+  flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc
 GLOBAL_ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/global_route.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc
 ROUTE_INPUTS := $(FLOW)/5_1_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
@@ -78,7 +78,7 @@ place: global_place
 	$(CHECK) $(FLOW)/2_floorplan.odb $(FLOW)/3_global_place.odb $(FLOW)/3_place.odb $(FLOW)/3_place.floorplan.rpt
 
 cts: place
-	$(call stage,cts,$(CTS_INPUTS),$(FLOW)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(CTS_INPUTS),$(FLOW)/4_cts.odb,$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/shift_repair.tcl)
 
 global_route: cts
 	$(call stage,global_route,$(GLOBAL_ROUTE_INPUTS),$(FLOW)/5_1_grt.odb,$(OPENROAD) flow/global_route.tcl)
@@ -127,3 +127,4 @@ clean:
 	rm -rf build/flow
 
 include verify.mk
+include handoff.mk

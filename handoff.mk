@@ -9,7 +9,7 @@ NUM_CORES ?= 4
 
 VIEWS_WORK := $(VIEWS)/work
 VIEW_FILES := nprach_top.gds nprach_top.lef nprach_top.v nprach_top.pg.v nprach_top.spef \
-  nprach_top_slow.lib nprach_top_fast.lib nprach_top_func.sdc nprach_top_shift.sdc
+  nprach_top_slow.lib nprach_top_typ.lib nprach_top_fast.lib nprach_top_func.sdc nprach_top_shift.sdc
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/,nprach_top.lef nprach_top.v nprach_top.pg.v nprach_top.spef)
 VIEWS_STA = PROJECT_DIR=$(CURDIR) VIEWS_IN=$(abspath $(FLOW)) VIEWS_OUT=$(abspath $(VIEWS)) \
   nice openroad -no_init -no_splash -threads $(NUM_CORES) -exit

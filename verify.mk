@@ -38,9 +38,14 @@ check-constraints-bad: global_place
 
 include checks.mk
 
-# The whole sign-off: every stage to the GDS, the signoff command, then the
-# project's own checks on the final layout
+# The whole sign-off: every stage to the GDS, the signoff command with its
+# record, the project's own checks on the final layout and the hand-off
+# views. Every part runs even when an earlier one fails, and the target
+# fails if any of them did.
 .PHONY: signoff
 signoff: final
-	signoff run signoff/nprach.toml -j $(SIGNOFF_CORES) --out build/signoff/full
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/nprach.toml --record -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) views views-check || status=1; \
+	exit $$status

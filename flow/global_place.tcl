@@ -15,7 +15,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # are connected here. The scan flops are swapped in at the floorplan and the
 # chains are stitched only below, so the timing mode sees no scan path.
 keep_sram_outputs
+source $::env(PROJECT_DIR)/flow/sram_capture.tcl
 global_placement -density $place_density -timing_driven
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -9,6 +9,7 @@ set out $::env(VIEWS_OUT)
 # delays, which would hide hold misses at the chip top.
 switch $corner {
   slow { set cell_corner slow_1p08V_125C; set sram_corner slow_1p08V_125C }
+  typ { set cell_corner typ_1p20V_25C; set sram_corner typ_1p20V_25C }
   fast { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
   default { error "views_timing: unknown corner $corner" }
 }
