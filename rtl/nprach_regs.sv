@@ -82,9 +82,21 @@ module nprach_regs (
   logic       format_error_seen;
   logic [7:0] rep_count;
   logic [31:0] update_count;
+  logic [31:0] count_carry;
   logic       clear_error;
 
   assign clear_error = write & (reg_addr == ADDR_STATUS) & reg_wdata[0];
+
+  // Update counter carries
+  // Synthesis built the 32-bit increment as a chain of about 20 gates, which
+  // missed the cycle after the clock tree. The carry into each bit is the AND
+  // of all bits below it, taken here as a prefix tree of five levels.
+  always_comb begin
+    count_carry = {update_count[30:0], 1'b1};
+    for (int span = 1; span < 32; span = span * 2) begin
+      count_carry = count_carry & ((count_carry << span) | ((32'd1 << span) - 32'd1));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +115,7 @@ module nprach_regs (
         rep_count <= rep_count + 8'd1;
       end
       if (update_done) begin
-        update_count <= update_count + 32'd1;
+        update_count <= update_count ^ count_carry;
       end
     end
   end
