@@ -531,16 +531,33 @@ estimate, because its 16 multipliers dominate. The sign-off ceiling
 measured count is reported against the 32,000 target. The design holds about
 9,700 flops at one lane, of which 3,648 are the gatherer's accumulators.
 
-The outline follows from the measured area. The floorplan script sums the
-standard-cell area after scan replacement (1,096,084 um2 with Booth
-multipliers) and the macros (494,061 um2), and divides by 0.53: the core is
-3,000,444 um2 (3481.44 x 861.84 um) and the die 3496.80 x 876.96 um (flow run
-005). The north row holds H0, H1 and XF (2,353 um of macros), the south row
-H2, H3 and CORR (2,165 um), each with 40 um halos and 100 um channels, which
-leaves the east end of the die for the gatherer, the peak detector, the report
-FIFO and the pin openings. With Booth multipliers the synthesized netlist has
-59,050 logic cells (flow run 005), against 51,632 from the plain Yosys mapping
-above; the flow's count is the one that sign-off's ``size`` check reads.
+The outline follows from the measured area. The floorplan script summed the
+standard-cell area after scan replacement (1,117,391 um2 with Booth
+multipliers, RTL of ``b9c40cd``) and the macros (494,061 um2), and divided by
+0.53. The result is frozen with the RTL (see RTL freeze below):
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 3528.00
+     - 880.74
+     - 3,107,251 (``die_area_um2``)
+   * - core
+     - 3512.64
+     - 865.62
+     - 3,040,611
+
+The north row holds H0, H1 and XF (2,353 um of macros), the south row H2, H3
+and CORR (2,165 um), each with 40 um halos and 100 um channels, which leaves
+the east end of the die for the gatherer, the peak detector, the report FIFO
+and the pin openings. With Booth multipliers the synthesized netlist has
+59,048 logic cells, against 51,632 from the plain Yosys mapping above. The
+flow's count is the one that sign-off's ``size`` check reads.
 
 Unreachable limits
 ~~~~~~~~~~~~~~~~~~

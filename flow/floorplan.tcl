@@ -47,7 +47,9 @@ foreach inst [$block getInsts] {
 # Outline
 # The core holds the cells after scan replacement and the six SRAMs at the
 # starting utilization. The die is 4:1, so with the margins m the die height
-# h solves (4h - 2mx)(h - 2my) = area.
+# h solves (4h - 2mx)(h - 2my) = area. The outline was solved so at RTL
+# freeze and is fixed since, and settings.tcl holds it. Later netlists must
+# still fit it within a point of the starting utilization.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -69,17 +71,15 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-set linear [expr {8.0 * $core_margin_y + 2.0 * $core_margin_x}]
-set constant [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 16.0 * $constant)) / 8.0}]
-set core_height [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
+set core_height [expr {$die_height - 2.0 * $core_margin_y}]
+set core_width [expr {$die_width - 2.0 * $core_margin_x}]
+set solved_height [expr {sqrt($core_target / 4.0)}]
+puts [format "floorplan: frozen core %.2f x %.2f um, %.2f x %.2f um at %.0f%% for this netlist" \
+  $core_width $core_height [expr {4.0 * $solved_height}] $solved_height [expr {100.0 * $utilization}]]
 set core_llx $core_margin_x
 set core_lly $core_margin_y
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
-set die_width [expr {$core_width + 2.0 * $core_margin_x}]
-set die_height [expr {$core_height + 2.0 * $core_margin_y}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -5,6 +5,8 @@ set utilization 0.53
 set aspect_ratio 4.0
 set core_margin_x 7.68
 set core_margin_y 7.56
+set die_width 3528.00
+set die_height 880.74
 
 # Macros
 set macro_halo 40.0
