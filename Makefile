@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS := $(SYNTH_ODB) flow/floorplan.tcl flow/scan_replace.tcl flow/p
 GLOBAL_PLACE_INPUTS := $(FLOW)/2_floorplan.odb flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc
 PLACE_INPUTS := $(FLOW)/3_global_place.odb flow/place.tcl flow/place_report.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc
-CTS_INPUTS := $(FLOW)/3_place.odb flow/cts.tcl flow/cts_report.tcl flow/shift_repair.tcl flow/corners.tcl \
+CTS_INPUTS := $(FLOW)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/cts_report.tcl flow/shift_repair.tcl flow/corners.tcl \
   flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc
 GLOBAL_ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/global_route.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc

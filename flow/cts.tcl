@@ -24,12 +24,11 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# Leaves are clustered by eight at most, because the Liberty fanout limit of
-# 8 holds on clock nets too.
+# A placed trunk along the corridor with a tap for each region, and the
+# tree builder's leaves below the taps and gates, clustered by eight at most
+# because the Liberty fanout limit of 8 holds on clock nets too.
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 300 \
-  -repair_clock_nets -apply_ndr none
+source $::env(PROJECT_DIR)/flow/clock_trunk.tcl
 
 # Clock fanout
 # The tree builder can leave a driver with more than eight loads (the
@@ -67,6 +66,37 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $split buffers added for clock fanout"
+
+# Long clock wires
+# The tree builder hangs some registers straight on upper tree nets, up to
+# 800 um from the driver, where the slew reached 0.5 ns at the slow corner.
+# The Liberty slew limit of 2.5 ns never flags them, so the wires are cut at
+# 500 um, which keeps every clock pin under 150 ps at the slow corner.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 500
+
+# Clock gate enables
+# The tree builder moves each clock gate to its registers, and timing repair
+# leaves the path into a gate's enable alone. The lane's gate went 870 um
+# from the OR of its enable terms, which a nand3_1 then drove with 3 ns of
+# slew, so every enable driven from over 100 um away gets a buf_8 beside
+# its driver.
+set reach [ord::microns_to_dbu 100.0]
+set gate_buffers 0
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  set enable [get_pins -of_objects $gate -filter "name == GATE"]
+  set net [get_nets -of_objects $enable]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} continue
+  lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+  if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) <= $reach} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins [list $enable] \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+    -buffer_name gate_enable_$gate_buffers
+  incr gate_buffers
+}
+puts "cts: $gate_buffers clock gate enables buffered"
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

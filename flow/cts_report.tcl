@@ -28,6 +28,35 @@ foreach key [lsort [dict keys $arrivals]] {
     [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
 }
 
+# Arrival by floorplan region
+# Each unit belongs to the region of the floorplan that the plan gives it,
+# and a unit's reset stage goes with the unit.
+proc region_of {unit} {
+  set unit [regsub {_reset$} $unit ""]
+  switch -glob -- $unit {
+    u_regs* - u_cfg_port* - u_core - u_port { return "register block" }
+    gen_lane* - gen_return* - gen_hist* { return "lane" }
+    u_seq* - u_xform* - u_est* - u_corr* { return "shared units" }
+    u_gather* - u_peak* - u_report* { return "gatherer and report" }
+    default { return "other" }
+  }
+}
+
+set by_region {}
+dict for {key times} $arrivals {
+  lassign $key clock unit corner
+  dict lappend by_region [list $clock [region_of $unit] $corner] {*}$times
+}
+puts $report ""
+puts $report "Register clock arrival by region (ns): registers, min, mean, max and skew at each corner"
+foreach key [lsort [dict keys $by_region]] {
+  lassign $key clock region corner
+  set times [lsort -real [dict get $by_region $key]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $report [format "  %-8s %-20s %-5s %5d  %.3f  %.3f  %.3f  %.3f" $clock $region $corner [llength $times] \
+    [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+
 # Hold cells at the SRAM pin rows
 # A cell counts when it lies within 60 um of an SRAM's pin edge, inside the
 # SRAM's own x span.
