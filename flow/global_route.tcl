@@ -13,12 +13,17 @@ keep_sram_outputs
 
 # Layers and capacity
 # Crowding Metal2 slows detailed routing most, so its capacity is cut
-# hardest. Nothing is routed above Metal5.
+# hardest. Nothing is routed above Metal5. At 35% of Metal2 and 50% of
+# Metal3 the middle of the corridor filled up once the clock tree was in,
+# and nets detoured by up to ten times their length (3 ns of setup in runs
+# 010 and 011). Half of Metal2 and 60% of Metal3 route the same tree with
+# 7% less wire and -0.41 ns before repair. Metal5 keeps 90% of its tracks,
+# because the 85% of run 009 overflowed on two edges below the north row.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 
 global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -76,3 +81,14 @@ puts [exec tail -4 $timing]
 write_guides $out/5_1_grt.guide
 write_db $out/5_1_grt.odb
 save_picture $out/5_1_grt.png
+
+# Congestion map
+# Usage of every global routing tile over all layers, with its legend
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::show [join [list \
+  "gui::fit" \
+  "gui::set_display_controls {Nets/*} visible false" \
+  "gui::set_display_controls {Heat Maps/Routing Congestion} visible true" \
+  "gui::set_heatmap Routing rebuild" \
+  "gui::set_heatmap Routing ShowLegend 1" \
+  "save_image -width 1600 $out/5_1_grt.congestion.png"] "; "] false
