@@ -8,9 +8,10 @@ SIGNOFF_CORES ?= 8
 model-test:
 	$(PYTHON) -m pytest model -q
 
-# The bench and its mutants, judged on the sources alone
+# The bench, its mutants and its coverage of the frozen RTL, judged on the
+# sources alone
 bench:
-	signoff run signoff/nprach.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+	signoff run signoff/nprach.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # Constraints and taps on the globally placed, stitched database
 early: global_place
