@@ -51,9 +51,10 @@ report_worst_slack -min -digits 3
 # antenna rule like any other net, so they are released here.
 set sram_cells [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_cells -filter "direction == output"]]
+# repair_antennas places its diodes and reroutes the nets it touched. A full
+# global route after it rolled the detours of runs 010 and 011 again, and
+# took the setup of run 014 from +0.009 ns to -3.678 ns, so there is none.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt.congestion.rpt -verbose
 check_placement -verbose
 check_antennas -report_file $out/5_1_grt.antenna.rpt
 
