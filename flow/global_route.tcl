@@ -56,16 +56,6 @@ unset_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_cells -filter
 # took the setup of run 014 from +0.009 ns to -3.678 ns, so there is none.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
-
-# Sizing after the antenna repair
-# The antenna repair's own rerouting can still send a net on a detour (run
-# 015: a gatherer select path at -1.522 ns behind a buf_1 on 0.22 pF). Cells
-# are only resized here, with no buffer, clone or pin swap, so every route
-# stands and legal placement moves cells by a few sites at most.
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-detailed_placement
-check_placement -verbose
 check_antennas -report_file $out/5_1_grt.antenna.rpt
 
 # Fill

@@ -21,6 +21,23 @@ if {![grt::have_routes]} {
   error "route: the database holds no global route"
 }
 estimate_parasitics -global_routing
+
+# Sizing on the global routes
+# The antenna repair of the global route stage reroutes the nets it touches
+# and can send one on a detour (run 015: a gatherer select path at
+# -1.522 ns behind a buf_1 on 0.22 pF). Cells are only resized here, with no
+# buffer, clone or pin swap, so every route stands and legal placement moves
+# cells by a few sites at most. In the global route stage itself the
+# resizer stopped on the antenna repair's parasitics (EST-0104). Should it
+# stop here too, the message is printed and the entry check below judges
+# the unrepaired routes.
+if {[catch {repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap} message]} {
+  puts "route: sizing stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -0.5}]
 puts [format "route: setup %.3f ns at global route, floor %.3f ns" $setup $setup_floor]
