@@ -42,6 +42,7 @@
       "+test=config",
       "+test=extreme",
       "+test=startup",
+      "+test=rounding",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",

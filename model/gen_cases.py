@@ -377,6 +377,110 @@ def startup_case():
     return stream
 
 
+# Group 0 is derotated at phase 0, where cos = 2047 and sin = 0. A group sum
+# stays within +-20480, so there yi * 2047 can end neither in 0x8000 (yi would
+# be -32768) nor in 0x7FFF (-30719). The later groups sit 100 table addresses
+# apart, where both table values are off the axes.
+ROUNDING_FREQ = 100 << 14
+ROUNDING_LIMIT = 20000
+
+
+def uniform_int(low, high, source):
+    return low + int(source.random() * (high - low + 1))
+
+
+def rounding_sample(cosine, sine, low_bits, source):
+    """Group sum whose derotated I or Q, before the shift, ends in low_bits."""
+    while True:
+        sample = [uniform_int(-ROUNDING_LIMIT, ROUNDING_LIMIT, source) for _ in range(2)]
+        if source.random() < 0.5:
+            factors = (cosine, sine)
+        else:
+            factors = (-sine, cosine)
+        # solve for the part with an odd factor
+        solved = 0 if factors[0] % 2 else 1
+        other = 1 - solved
+        inverse = pow(factors[solved], -1, 1 << 16)
+        sample[solved] = model.signed((low_bits - factors[other] * sample[other]) * inverse, 16)
+        if abs(sample[solved]) <= ROUNDING_LIMIT:
+            return tuple(sample)
+
+
+def rounding_antenna(low_bits, product_bits, source):
+    """Group sums 0 to 3 of one antenna of one candidate.
+
+    Groups 1 to 3 derotate onto low_bits, and the I and Q of each conjugate
+    product end in product_bits before the shift by 5.
+    """
+    while True:
+        sample = (uniform_int(-ROUNDING_LIMIT, ROUNDING_LIMIT, source),
+                  uniform_int(-ROUNDING_LIMIT, ROUNDING_LIMIT, source))
+        previous = model.derotate(sample, *model.table_lookup(0))
+        # one odd part, so that the first product can reach any low bits
+        if sum(previous) % 2 == 0:
+            continue
+        samples = [sample]
+        for group in range(1, 4):
+            cosine, sine = model.table_lookup(group * ROUNDING_FREQ)
+            # a few low-bit pairs are rare at addresses 200 and 300, so start over
+            for _ in range(4000):
+                sample = rounding_sample(cosine, sine, low_bits, source)
+                current = model.derotate(sample, cosine, sine)
+                product_i = current[0] * previous[0] + current[1] * previous[1]
+                product_q = current[1] * previous[0] - current[0] * previous[1]
+                if (product_i % 32, product_q % 32) == product_bits:
+                    break
+            else:
+                break
+            samples.append(sample)
+            previous = current
+        if len(samples) == 4:
+            return samples
+
+
+def symbol_share(group_value, symbol):
+    """Symbols that add up to 8 times the group sum, so that it comes out exact."""
+    base, extra = divmod(8 * group_value, 5)
+    return base + int(symbol < extra)
+
+
+def rounding_case():
+    # The I and Q of a product take opposite boundaries, one odd and one even.
+    # Every derotated sample then has exactly one odd part, so the product
+    # that follows it can still be steered onto any pair of low bits.
+    source = random.Random(1011)
+    history = {}
+    for candidate in range(48):
+        low_bits = 0x8000 if candidate % 2 == 0 else 0x7FFF
+        product_bits = (16, 15) if candidate % 4 < 2 else (15, 16)
+        tones = model.candidate_tones(candidate % 12, 0)
+        for antenna in range(2):
+            samples = rounding_antenna(low_bits, product_bits, source)
+            for group in range(4):
+                tone_bin = 12 * (candidate // 12) + tones[group]
+                history[(group, antenna, tone_bin)] = samples[group]
+
+    stream = Stream()
+    stream.write(model.REG_FREQ_INIT, ROUNDING_FREQ)
+    # full loop gains, so that the measured angle reaches frequency and drift
+    stream.write(model.REG_LOOP, loop_word(0, 0, 0))
+
+    # one untagged beat, so that the tagged symbol starts the occasion
+    stream.beats([tone_word(0, 0, 0, 0, 0)])
+    for group in range(4):
+        for symbol in range(5):
+            tag = int(group == 0 and symbol == 0)
+            words = []
+            for tone_bin in range(48):
+                for antenna in range(2):
+                    i, q = history[(group, antenna, tone_bin)]
+                    words.append(tone_word(symbol_share(i, symbol), symbol_share(q, symbol),
+                                           tone_bin, antenna, tag))
+            stream.beats(words)
+    stream.drain()
+    return stream
+
+
 CASES = {
     "workload": workload_case,
     "descending": descending_case,
@@ -384,6 +488,7 @@ CASES = {
     "config": config_case,
     "extreme": extreme_case,
     "startup": startup_case,
+    "rounding": rounding_case,
 }
 
 

@@ -549,7 +549,7 @@ def test_case_files_are_current(name):
 def test_case_line_budget():
     total = sum(len((gen_cases.CASE_DIR / f"{name}.in").read_text().split())
                 for name in gen_cases.CASES)
-    assert total < 82000
+    assert total < 84000
 
 
 def test_workload_detects_present_candidates_only():
@@ -579,3 +579,72 @@ def test_occasions_case_framing():
             for k in range(0, len(detector.reports), 96)]
     assert reps == [0, 1, 2, 0, 1, 2]
     assert detector.format_error == 1
+
+
+# Rounding case
+
+def rounding_replay():
+    """Derotation and product sums, before rounding, of every candidate and antenna."""
+    detector = model.Detector()
+    model.run_stimulus(model.read_words(gen_cases.CASE_DIR / "rounding.in"), detector)
+    phases = model.phase_sequence(gen_cases.ROUNDING_FREQ, 0, 0, 4)
+    replays = {}
+    for candidate in range(48):
+        addresses = model.replay_addresses(candidate, 0, 0, [0])
+        words = [detector.memories[candidate // 12][address] for address in addresses]
+        for antenna in range(2):
+            rotations = []
+            derotated = []
+            for group, word in enumerate(words):
+                yi, yq = model.history_samples(word)[antenna]
+                cosine, sine = model.table_lookup(phases[group][1])
+                rotations.append((yi * cosine + yq * sine, yq * cosine - yi * sine))
+                derotated.append(model.derotate((yi, yq), cosine, sine))
+            products = [(current[0] * previous[0] + current[1] * previous[1],
+                         current[1] * previous[0] - current[0] * previous[1])
+                        for previous, current in zip(derotated, derotated[1:])]
+            replays[(candidate, antenna)] = rotations, products
+    return replays
+
+
+def test_rounding_case_sits_on_the_boundaries():
+    for (candidate, antenna), (rotations, products) in rounding_replay().items():
+        low_bits = 0x8000 if candidate % 2 == 0 else 0x7FFF
+        product_bits = (16, 15) if candidate % 4 < 2 else (15, 16)
+        assert all(low_bits in (i % 65536, q % 65536) for i, q in rotations[1:])
+        assert all((i % 32, q % 32) == product_bits for i, q in products)
+
+
+def rounded_with(derotation_bias, product_bias):
+    def derotate(sample, cosine, sine):
+        yi, yq = sample
+        return (model.saturate((yi * cosine + yq * sine + derotation_bias) >> 16, 12),
+                model.saturate((yq * cosine - yi * sine + derotation_bias) >> 16, 12))
+
+    def conjugate_product(current, previous):
+        return (model.saturate((current[0] * previous[0] + current[1] * previous[1]
+                                + product_bias) >> 5, 19),
+                model.saturate((current[1] * previous[0] - current[0] * previous[1]
+                                + product_bias) >> 5, 19))
+
+    return derotate, conjugate_product
+
+
+@pytest.mark.parametrize("derotation_bias, product_bias",
+                         [(32767, 16), (32769, 16), (32768, 15), (32768, 17)])
+def test_rounding_case_sees_a_one_unit_bias_change(monkeypatch, derotation_bias, product_bias):
+    words = model.read_words(gen_cases.CASE_DIR / "rounding.in")
+    expected = model.read_words(gen_cases.CASE_DIR / "rounding.out")
+    derotate, conjugate_product = rounded_with(32768, 16)
+    monkeypatch.setattr(model, "derotate", derotate)
+    monkeypatch.setattr(model, "conjugate_product", conjugate_product)
+    assert model.run_stimulus(words) == expected
+
+    derotate, conjugate_product = rounded_with(derotation_bias, product_bias)
+    monkeypatch.setattr(model, "derotate", derotate)
+    monkeypatch.setattr(model, "conjugate_product", conjugate_product)
+    reports = model.run_stimulus(words)
+    changed = [candidate for candidate in range(48)
+               if reports[2 * candidate: 2 * candidate + 2]
+               != expected[2 * candidate: 2 * candidate + 2]]
+    assert changed

@@ -1,4 +1,4 @@
-// Runs (+test=NAME): workload backpressure descending occasions config extreme startup core_reset cfg_reset both_resets registers
+// Runs (+test=NAME): workload backpressure descending occasions config extreme startup rounding core_reset cfg_reset both_resets registers
 `timescale 1ns / 1ps
 
 module nprach_tb;
@@ -1526,6 +1526,7 @@ module nprach_tb;
       "config":       run_case("config", 1'b1, READY_RANDOM, 1'b1);
       "extreme":      run_case("extreme", 1'b1, READY_HIGH, 1'b0);
       "startup":      run_case("startup", 1'b1, READY_RANDOM, 1'b0);
+      "rounding":     run_case("rounding", 1'b0, READY_HIGH, 1'b0);
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "both_resets":  run_both_resets();
