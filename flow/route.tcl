@@ -31,11 +31,15 @@ estimate_parasitics -global_routing
 # resizer stopped on the antenna repair's parasitics (EST-0104). Should it
 # stop here too, the message is printed and the entry check below judges
 # the unrepaired routes.
+# The fill goes first, so that larger cells find room, and comes back after.
+remove_fillers
 if {[catch {repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap} message]} {
   puts "route: sizing stopped: $message"
 }
 detailed_placement
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
