@@ -20,19 +20,19 @@ read_constraints
 if {![grt::have_routes]} {
   error "route: the database holds no global route"
 }
-estimate_parasitics -global_routing
 
 # Sizing on the global routes
 # The antenna repair of the global route stage reroutes the nets it touches
 # and can send one on a detour (run 015: a gatherer select path at
 # -1.522 ns behind a buf_1 on 0.22 pF). Cells are only resized here, with no
 # buffer, clone or pin swap, so every route stands and legal placement moves
-# cells by a few sites at most. In the global route stage itself the
-# resizer stopped on the antenna repair's parasitics (EST-0104). Should it
-# stop here too, the message is printed and the entry check below judges
-# the unrepaired routes.
+# cells by a few sites at most. Should the resizer stop, the message is
+# printed and the entry check below judges the unrepaired routes.
 # The fill goes first, so that larger cells find room, and comes back after.
+# It goes before the parasitics are estimated, or the resizer stops on them
+# (EST-0104).
 remove_fillers
+estimate_parasitics -global_routing
 if {[catch {repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap} message]} {
   puts "route: sizing stopped: $message"
