@@ -110,14 +110,14 @@ First review
      - medium
      - The outline is computed from the cell area after scan replacement.
      - CI utilization check on the placed database
-     - passes at placement (53.00%, flow run 005)
+     - passes at placement (52.94% on the frozen outline, flow run 015)
    * - R11
      - SRAM input hold at the slow corner is 0.85 to 1.05 ns against 0.33 ns
        of clock-to-output, so 782 pins miss hold by up to 0.71 ns.
      - medium
      - SRAM clocks are built about 0.75 ns ahead of their drivers.
      - sign-off hold at both corners after the clock tree
-     - passes: SRAM clocks 0.58 to 0.97 ns ahead, functional hold met at every corner, 10 hold cells near the pin rows (flow run 006)
+     - passes at the SRAMs: clocks 0.60 to 0.73 ns ahead at the slow corner, 22 hold cells at the pin rows, no hold miss on an SRAM pin (flow run 015); hold misses elsewhere, in the gatherer
    * - R12
      - Shared units sit off-centre, so with two lanes only the far lane would
        get an extra stage under the 1.2 mm rule.
@@ -132,7 +132,7 @@ First review
      - Their region is the opening column plus the corridor east of the
        correlation memory.
      - CI density report per region at global placement, failing above 0.70
-     - passes at global placement (0.59 at most, flow run 005)
+     - the density check passes, but the gatherer's registers are placed in the middle of the corridor and not in this region (flow runs 010 to 015), which causes the setup, hold and slew misses of run 015; open
    * - R14
      - The phase-generator loop is about 6.3 ns of the 6.94 ns available at
        the slow corner.
@@ -140,7 +140,7 @@ First review
      - Parallel-prefix adders, the load merged into the select, the loop's
        registers placed together.
      - placed and routed slack per lane
-     - passes: routed +0.669 ns (flow run 006), placed +3.014 ns with the current RTL (flow run 007)
+     - passes: routed +2.866 ns at the slow corner on the frozen RTL (flow run 015)
    * - R15
      - Sign-off lets the netlist hold 1.5 times ``cells``, so 64,000 admits
        96,000 logic cells.

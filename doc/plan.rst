@@ -610,7 +610,9 @@ on a synchronizer's first stage.
 Timing structure
 ~~~~~~~~~~~~~~~~
 
-* Every SRAM read goes straight into a capture register at the macro.
+* Every SRAM read goes straight into a capture register at the macro. The
+  register and the mux of its read enable are placed facing their pin, just
+  outside the halo, before the rest of the design is placed.
 * Every SRAM clock is built about 0.75 ns (slow corner) ahead of the registers
   that drive its inputs, to meet the SRAM input hold of 0.85 to 1.05 ns.
 * The phase generator is two 24-bit additions and a 2:1 select in one cycle,
@@ -618,6 +620,27 @@ Timing structure
 * Paths between floorplan regions start and end at registers, and get one
   more register stage over about 1.2 mm. Both lanes (when there are two) reach
   the shared units through the same number of stages.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge and runs east along the
+corridor's centre line on a trunk of ``sg13g2_buf_16`` stages 450 um apart,
+which costs about 0.42 ns/mm at the slow corner. Each region has a tap at
+the centroid of its units' clock pins, and every register that no clock gate
+serves hangs on the nearest tap. The single gates of the lane, estimator and
+transform come straight off the trunk. The gatherer's 96 entry gates share a
+tap of their own. Below the taps and gates the tree builder clusters the
+registers by eight at most, which is the Liberty fanout limit. Buffers ahead
+of the early taps and gates then bring every group's mean arrival to within
+0.05 ns of the latest. ``cfg_clk`` gets its own small tree.
+
+Each SRAM clock is then hung on the tree net that leads the mean arrival at
+the SRAM's input registers by 0.6 to 0.95 ns at the slow corner. The tree
+stage also cuts every clock wire at 500 um, so that no clock pin sees more
+than about 150 ps of slew, and gives every gate enable that comes from over
+100 um away a ``buf_8`` at its driver, because timing repair does not work on
+the path into a gate's enable.
 
 Floorplan
 ---------
@@ -644,6 +667,45 @@ their pins facing the corridor between the rows.
      - 50,489
 
 The six macros take 493,063 um2.
+
+Placement is timing- and routability-driven and puts the units by their
+connections, with no region of their own. So far the gatherer's registers
+land in the middle of the corridor (x = 1,000 to 2,000 um) and not at the
+east end, and its 96-entry accumulator read becomes the densest wiring on
+the die. The misses of flow run 015 all come from there, and a region for
+the gatherer at the east end is the next step.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``83f9270``, and so is the outline (see Frozen outline
+above, held in ``flow/settings.tcl``). The last changes before the freeze
+each came from a report:
+
+.. list-table:: RTL changes before the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``b9c40cd``
+     - adders kept as parallel-prefix carries and product rows in carry-save
+       form in the lane, transform, gatherer, estimator and peak detector
+     - placed setup of -0.299 ns in flow run 005, from ripple chains that
+       synthesis made of the adders
+   * - ``83f9270``
+     - the update counter's carries from a prefix AND
+     - setup of -0.225 ns after the clock tree in flow run 009, from a chain
+       of about 20 gates
+
+From here on the RTL changes only for a finding of a report, a review or a
+failing test, and each such change is added to this table.
+
+On the frozen RTL the testbench reaches 99.7% of the lines (1,589 of 1,593)
+and 99.0% of the branches (816 of 824) in sign-off's ``coverage`` check, and
+CI runs that check from the freeze on. The lines not reached are the
+saturation of the lane's ``sat12`` and ``sat19``, which never act (see
+Unreachable limits), and the default branch of the transform's state machine.
 
 Verification
 ------------

@@ -82,3 +82,6 @@ Two faults showed up in the reports, and the run went no further:
   (``u_seq.xf_drift[17]``), where sign-off allows 150 ps at the typical corner.
 
 Both are fixed in the tree stage of run 009.
+
+No picture of this run was kept: its build folder was reused by run 009
+before one was copied out.

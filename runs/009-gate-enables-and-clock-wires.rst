@@ -55,3 +55,5 @@ below the north SRAM row, where the gatherer's entry clock nets cross::
 
 The placer's ban on the small buffers gave nothing measurable and was taken
 out again in run 011.
+
+The picture (``009-clock-tree.png``) is the database after the tree stage.
