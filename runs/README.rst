@@ -9,7 +9,9 @@ overflow of global placement, and area is the placed design area with the
 six SRAMs. From run 006 on, clocks are propagated, timing is extracted
 after routing, hold is the worse of the slow and fast corners, overflow is
 that of global routing, area is the routed design area without fill, and
-the DRC count is that of the router's own check.
+the DRC count is that of the router's own check. A run that stopped before
+detailed routing gives the figures of its last stage, and from run 015 on
+WNS, TNS and hold are sign-off's own.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -94,3 +96,83 @@ the DRC count is that of the router's own check.
      - not run
      - 1,765,968
      - RTL adders kept as parallel-prefix carries, product rows in carry-save form
+   * - 008
+     - ``c901fba`` (flow), ``b9c40cd`` (RTL)
+     - global route
+     - -0.249
+     - not read
+     - -0.007
+     - 0
+     - not run
+     - 1,919,037
+     - capture registers at the SRAM pins, shift-mode repair
+   * - 009
+     - flow of ``2d6517d`` in part, ``b9c40cd`` (RTL)
+     - global route, stopped
+     - -0.586 (before repair)
+     - not read
+     - -0.392
+     - 2
+     - not run
+     - not read
+     - gate enables buffered, clock wires cut; Metal5 overflow after repair
+   * - 010
+     - ``83f9270`` (RTL), frozen outline
+     - global route
+     - -1.092
+     - -1.762
+     - -0.746
+     - 0
+     - not run
+     - 1,993,480
+     - detours through the crowded corridor after the tree
+   * - 011
+     - as 010, small buffers allowed in global placement
+     - global route, stopped
+     - -3.384
+     - not read
+     - -0.519
+     - 0
+     - not run
+     - 1,931,077
+     - the same detours; not Metal5
+   * - 012
+     - as 011, three placements
+     - global route, ideal clocks
+     - +0.164
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - routability-driven placement chosen
+   * - 013
+     - ``2d6517d``, ``0cd9de4``
+     - global route, before repair
+     - -0.106
+     - not read
+     - -0.051
+     - 0
+     - not run
+     - not read
+     - planned clock trunk against the tree builder (-0.409 ns)
+   * - 014
+     - ``be3c656``
+     - global route, stopped at the route stage's entry check
+     - -3.678
+     - not read
+     - -0.110
+     - 0
+     - not run
+     - not read
+     - first ``make signoff``; a full global route after antenna repair brought the detours back
+   * - 015
+     - clean clone of ``07f0dde``, global route on at ``6806495``
+     - GDS and the whole sign-off run
+     - -2.458
+     - -49.22
+     - -0.242
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,926,269
+     - ``make signoff``; gatherer read and clock leaves detoured in the crowded corridor
