@@ -247,9 +247,20 @@ foreach gate $gates {
 }
 
 # Leaves
+# The tree builder took buf_16 for every buffer below the taps and gates
+# unless told otherwise. Each of the gatherer's 96 gated entry clocks
+# drives 38 registers spread across its bit slices through 13 buffers, so
+# about 1,000 buf_16s (12 um wide, 45,000 um2) went into the gatherer at
+# the tree stage, which took its rows from 72-76% to 97-99% full in
+# 120 by 40 um windows (run 018). Later repair found no room beside the
+# cells it sized: the ECO stage of run 018 moved them 55 um on average.
+# With buf_8s below the root the clock buffers take 89,000 um2 in place of
+# 123,000, and the worst setup slack at global route is +0.042 ns in place
+# of -1.522 ns on the same placement (run 019), though the gatherer's
+# windows are still 89 to 98% full.
 lappend tree_nets [[[$block findBTerm cfg_clk] getNet] getName]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 300 \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 300 \
   -repair_clock_nets -apply_ndr none -clk_nets [join $tree_nets " "]
 
 # Balance
