@@ -29,7 +29,7 @@ GLOBAL_ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/global_route.tcl flow/corners.tcl 
   constraints/nprach_func.sdc
 ROUTE_INPUTS := $(FLOW)/5_1_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc
-ECO_INPUTS := $(FLOW)/5_2_route.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
+ECO_INPUTS := $(FLOW)/5_2_route.odb flow/eco.tcl flow/eco_patch.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc
 FINAL_INPUTS := $(FLOW)/5_3_eco.odb flow/final.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc

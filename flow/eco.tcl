@@ -1,10 +1,15 @@
 # ECO on the routed database: slew, capacitance, setup and hold on extracted parasitics
+#
+# One full round repairs and routes the whole design again. Patch rounds
+# (flow/eco_patch.tcl) follow while a register clock pin is over the slew
+# limit or setup or hold is missed, up to ECO_ROUNDS rounds in all (4).
 
 source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/views.tcl
 source $::env(PROJECT_DIR)/flow/corners.tcl
+source $::env(PROJECT_DIR)/flow/eco_patch.tcl
 set out $::env(FLOW_OUT)
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 
 read_corners
 read_db $out/5_2_route.odb
@@ -69,6 +74,16 @@ extract $out/5_2_route.odb $out/5_3_eco.0.spef
 report_state "routed"
 
 for {set round 1} {$round <= $rounds} {incr round} {
+  set patch [expr {$round > 1}]
+  if {$patch} {
+    set clock_pins [eco_clock_pins_over 0.150]
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    if {$clock_pins == 0 && $setup >= 0.0 && $hold >= 0.0} {
+      puts "eco round $round: nothing to mend"
+      break
+    }
+  }
   remove_fillers
   set before [net_pins]
   set status [dict create]
@@ -78,17 +93,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
 
   # Repair
-  # Slew and capacitance first, then setup, then hold with the margin of
-  # the earlier stages. The delay cells are kept for hold alone: left free,
-  # the fanout repair put two of them on a read-select net of the gatherer
-  # (3.1 ns, run 017).
+  # A full round repairs slew and capacitance first, then setup, then hold
+  # with the margin of the earlier stages. The delay cells are kept for hold
+  # alone: left free, the fanout repair put two of them on a read-select net
+  # of the gatherer (3.1 ns, run 017). A patch round (flow/eco_patch.tcl)
+  # runs only while something is left to mend, and sizes nothing: it delays
+  # the clocks of registers that miss setup, takes registers off detoured
+  # clock wires, and repairs hold with less margin, since its parasitics
+  # hold for every net that it does not change.
   set delay_cells [get_lib_cells sg13g2_dlygate*]
   set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
   set_dont_use $delay_cells
-  repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -repair_tns 100
+  if {$patch} {
+    if {$setup < 0.0} { eco_useful_skew 0.1 0.15 6 }
+    if {$clock_pins > 0} { eco_clock_pins 0.150 }
+  } else {
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -repair_tns 100
+  }
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin [expr {$patch ? 0.02 : 0.05}]
 
   # Legalization
   # Cells that repair left alone are locked, so only new and resized cells
@@ -109,23 +133,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
   check_placement -verbose
 
   # Routes
-  # Global routes are laid again for the nets that repair changed. Every
-  # signal wire is then taken up and the design is routed in detail again
-  # on its global routes. Routing only the changed nets, with the rest left
-  # in place, was still at about 2,400 violations after seven passes
-  # (run 016), while a whole detailed route converges in five.
-  set changed 0
+  # Global routes are laid again for the nets that repair changed. A full
+  # round then takes up every signal wire and routes the design again in
+  # detail on its global routes: routing only the changed nets, with the
+  # rest left in place, was still at about 2,400 violations after seven
+  # passes with 813 changed nets (run 016), while a whole detailed route
+  # converges in five. A patch round changes few nets and takes up only
+  # their wires: with 89 changed nets the router reached no violation in
+  # six passes (run 019 trial).
+  set changed {}
   set after [net_pins]
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      incr changed
+      lappend changed $name
     }
   }
-  puts "eco round $round: $changed nets changed"
+  puts "eco round $round: [llength $changed] nets changed"
   global_route -end_incremental -verbose
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {$patch} {
+    foreach name $changed {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  } else {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 
