@@ -20,9 +20,10 @@ early: global_place
 # What CI runs on every landing
 test: model-test bench ci-flow check-constraints-bad early
 
-# The constraint checks of ci-flow must fail on two spoiled copies of the
-# functional constraints: one leaves report_valid unconstrained, the other
-# names a port that does not exist.
+# The constraint checks of ci-flow must fail on three spoiled copies of the
+# functional constraints: one leaves report_valid unconstrained, one names a
+# port that does not exist, and one, made here from the functional
+# constraints, drops the maximum output delay of tone_ready.
 check-constraints-bad: global_place
 	if CHECK_DB=$(FLOW)/3_global_place.odb CHECK_SDC=tests/cases/constraints_bad.sdc \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_constraints.tcl \
@@ -36,6 +37,14 @@ check-constraints-bad: global_place
 	if ! grep -E "STA-[0-9]+\].*(not found|no valid objects)" $(FLOW)/constraints_unmatched.log; then \
 	  echo "check-constraints-bad: a constraint that matches nothing passed"; exit 1; \
 	fi
+	grep -v -- "-max 2.9 \[get_ports tone_ready\]$$" constraints/nprach_func.sdc > $(FLOW)/constraints_no_output_delay.sdc
+	test $$(diff constraints/nprach_func.sdc $(FLOW)/constraints_no_output_delay.sdc | grep -c "^<") = 1
+	if CHECK_DB=$(FLOW)/3_global_place.odb CHECK_SDC=$(FLOW)/constraints_no_output_delay.sdc \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_constraints.tcl \
+	    > $(FLOW)/constraints_no_output_delay.log 2>&1; then \
+	  echo "check-constraints-bad: an output port without output delay passed"; exit 1; \
+	fi
+	grep "output ports without output delay in constraints_no_output_delay.sdc: 1 of 107, tone_ready" $(FLOW)/constraints_no_output_delay.log
 
 include checks.mk
 

@@ -32,4 +32,34 @@ foreach line [split $setup "\n"] {
 if {[llength $open]} {
   error "check_setup is not clean for [file tail $::env(CHECK_SDC)]: [lrange $open 0 9]"
 }
-puts "constraints clean for [file tail $::env(CHECK_SDC)]"
+
+# OpenSTA does not list an output port without output delay as an
+# unconstrained endpoint, so every output port must have a maximum output
+# delay or be the end of a set_max_delay in the constraints as read back.
+close [file tempfile effective .sdc]
+write_sdc -no_timestamp $effective
+set fd [open $effective]
+set text [read $fd]
+close $fd
+file delete $effective
+set bounded [dict create]
+foreach line [split [string map {"\\\n" " "} $text] "\n"] {
+  if {[regexp {^set_output_delay\s} $line]} {
+    if {[regexp {\s-min\s} $line] && ![regexp {\s-max\s} $line]} continue
+    set targets $line
+  } elseif {![regexp {^set_max_delay\s.*\s-to\s(.*)$} $line -> targets]} {
+    continue
+  }
+  foreach {all names} [regexp -all -inline {get_ports\s+\{([^\}]*)\}} $targets] {
+    foreach name $names { dict set bounded $name 1 }
+  }
+}
+set outputs [get_ports -filter "direction == output" *]
+set unbounded {}
+foreach port $outputs {
+  if {![dict exists $bounded [get_full_name $port]]} { lappend unbounded [get_full_name $port] }
+}
+if {![llength $outputs] || [llength $unbounded]} {
+  error "output ports without output delay in [file tail $::env(CHECK_SDC)]: [llength $unbounded] of [llength $outputs], [lrange $unbounded 0 9]"
+}
+puts "constraints clean for [file tail $::env(CHECK_SDC)]: every endpoint timed, [llength $outputs] output ports bounded"
