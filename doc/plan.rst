@@ -555,9 +555,11 @@ multipliers, RTL of ``b9c40cd``) and the macros (494,061 um2), and divided by
 The north row holds H0, H1 and XF (2,353 um of macros), the south row H2, H3
 and CORR (2,165 um), each with 40 um halos and 100 um channels, which leaves
 the east end of the die for the gatherer, the peak detector, the report FIFO
-and the pin openings. With Booth multipliers the synthesized netlist has
-59,048 logic cells, against 51,632 from the plain Yosys mapping above. The
-flow's count is the one that sign-off's ``size`` check reads.
+and the pin openings. With Booth multipliers, sign-off's ``size`` check
+counts 64,353 logic cells in the synthesized netlist of the frozen RTL,
+buffers and ties aside (flow runs 018 and 019). That is twice the planned
+32,000 and 353 cells over the ceiling of twice that, which the check itself
+sets at 96,000.
 
 Unreachable limits
 ~~~~~~~~~~~~~~~~~~
@@ -631,7 +633,11 @@ the centroid of its units' clock pins, and every register that no clock gate
 serves hangs on the nearest tap. The single gates of the lane, estimator and
 transform come straight off the trunk. The gatherer's 96 entry gates share a
 tap of their own. Below the taps and gates the tree builder clusters the
-registers by eight at most, which is the Liberty fanout limit. Buffers ahead
+registers by eight at most, which is the Liberty fanout limit, with
+``sg13g2_buf_8`` for its tree and sink buffers. Left to itself it took
+``buf_16`` throughout: each of the gatherer's 96 entry clocks got 13 of them
+for its 38 registers, about 45,000 um2 in the gatherer, which left no room
+there for later repair (flow run 019 measures the effect). Buffers ahead
 of the early taps and gates then bring every group's mean arrival to within
 0.05 ns of the latest. ``cfg_clk`` gets its own small tree.
 
@@ -672,10 +678,12 @@ Placement is timing- and routability-driven and puts the units by their
 connections, with no region of their own. So far the gatherer's registers
 land in the middle of the corridor (x = 1,000 to 2,000 um) and not at the
 east end, and its 96-entry accumulator read becomes the densest wiring on
-the die. The misses of flow run 015 all came from there. The ECO stage
-(below) has since closed the hold, slew and capacitance misses, and the
-setup and clock-slew misses that remain are all on that read and on the
-gatherer's entry clock leaves.
+the die. The misses of flow runs 015 to 018 all came from there: the ECO
+stage (below) closed the hold, slew and capacitance misses, and the
+lighter clock tree and the ECO stage's patch rounds closed setup and the
+clock-pin slew on that read and on the gatherer's entry clock leaves in
+flow run 019. The gatherer's rows are still 89 to 98% full after the
+clock tree.
 
 ECO stage
 ---------
@@ -702,9 +710,44 @@ repairs the routed design on extracted parasitics:
    in place.
 
 Routing only the changed nets and keeping the rest converged too slowly
-(about 2,400 violations after seven passes), so the whole design is routed
-again, which takes about as long as the route stage. ``ECO_ROUNDS`` sets the
-number of rounds (one by default).
+with 813 changed nets (about 2,400 violations after seven passes), so the
+first round routes the whole design again, which takes about as long as the
+route stage.
+
+That routing moves the detours again: in run 018 the first round repaired
+setup to -0.046 ns before routing and read -0.796 ns after it. Its sized
+cells found no room in the gatherer's full rows, and legalization moved 444
+cells by 55 um on average, so their nets were longer than the repair had
+seen. Patch rounds (``flow/eco_patch.tcl``) therefore follow while a
+register clock pin is over the slew limit, or setup or hold is missed, up to
+``ECO_ROUNDS`` rounds in all (four by default). A patch round sizes
+nothing:
+
+5. Every register that a failing setup path ends on, and whose outputs have
+   the margin and 0.5 ns to spare, gets a chain of ``buf_4`` ahead of its
+   clock pin, one for each 0.15 ns it misses the margin of 0.1 ns by (six
+   at most). The gatherer's accumulator registers have 2.8 ns or more of
+   slack on their outputs.
+6. Every register clock pin over 150 ps at the slow corner (the
+   specification's limit is 150 ps at the typical corner; the slow corner
+   reads 1.17 to 1.23 times as much there) goes, with its neighbours within
+   50 um, onto a ``buf_4`` of its own.
+7. Hold is repaired with a margin of 0.02 ns, and only the changed nets are
+   routed again, the rest staying as extracted.
+
+Tried on run 018's first-round database (run 019), two patch rounds took
+setup from -0.796 ns to +0.114 ns and every register clock pin under 115 ps
+at the typical corner, and left hold at -0.003 ns on one endpoint for a
+third. Buffering the weak drivers on failing paths and sizing in a patch
+round made setup worse there (-1.573 and -1.613 ns), because legalization
+put the new and larger cells up to 200 um from where the repair had placed
+them.
+
+With the ``buf_8`` clock tree (flow run 019) the routed design read
+-1.066 ns; the full round left -0.217 ns on three accumulator registers,
+one patch round with nine skew buffers and one register moved off a tree
+net reached +0.057 ns with hold at +0.045 ns, and the third round found
+nothing to mend.
 
 RTL freeze
 ----------

@@ -206,3 +206,13 @@ WNS, TNS and hold are sign-off's own.
      - 0 (router and the kit's decks)
      - 1,931,912
      - ``make signoff``; SIGNOFF OPEN on setup and clock-pin slew in the gatherer, and mutants; hold, slew, capacitance and antennas met
+   * - 019
+     - clean clone: ``544331b`` to the route stage, ``b6db36c`` ECO and final, ``2cd563a`` sign-off
+     - GDS and the whole sign-off run
+     - +0.042
+     - 0
+     - +0.003
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,895,359
+     - ``make signoff``; ``buf_8`` clock leaves and ECO patch rounds (useful skew, clock leaves); setup and clock-pin slew met; SIGNOFF OPEN on mutants alone
