@@ -56,6 +56,6 @@ include checks.mk
 signoff: final
 	status=0; \
 	signoff run signoff/nprach.toml --record -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	$(MAKE) views views-check || status=1; \
 	exit $$status

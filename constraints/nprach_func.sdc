@@ -6,6 +6,11 @@ create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock transition
+# Every pin of both clock trees, clock gates and SRAM clock pins included,
+# at every corner. The tree is built to it at the slow corner.
+set_max_transition 0.3 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

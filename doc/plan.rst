@@ -643,10 +643,26 @@ of the early taps and gates then bring every group's mean arrival to within
 
 Each SRAM clock is then hung on the tree net that leads the mean arrival at
 the SRAM's input registers by 0.6 to 0.95 ns at the slow corner. The tree
-stage also cuts every clock wire at 500 um, so that no clock pin sees more
-than about 150 ps of slew, and gives every gate enable that comes from over
-100 um away a ``buf_8`` at its driver, because timing repair does not work on
-the path into a gate's enable.
+stage also gives every gate enable that comes from over 100 um away a
+``buf_8`` at its driver, because timing repair does not work on the path into
+a gate's enable.
+
+Both modes' constraints limit the transition at every clock-path pin (tree
+buffers, clock gates, SRAM clock pins and register clock pins) to 0.3 ns,
+about 4% of the core period, and the tree is built to meet it at the slow
+corner. Sign-off also holds register clock pins to 150 ps at the typical
+corner, which the ECO stage checks at the slow corner. Three steps keep the
+tree inside these limits:
+
+* The gatherer's gate tap tree is built after the tree builder has moved
+  each gate to its registers, with each group buffer at the centroid of its
+  eight gates as they then stand.
+* Each gate's root buffer is a ``buf_8`` beside the gate, and the pair is
+  locked on its row while legalization makes room. Left to legalization,
+  the gatherer's pairs ended up 120 to 190 um apart, and a gate drove that
+  wire with 0.37 ns of slew (flow run 019).
+* Every clock wire is cut at 500 um, once more after the SRAM clocks have
+  joined the tree, and the SRAM taps are then set again.
 
 Floorplan
 ---------

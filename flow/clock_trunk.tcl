@@ -161,9 +161,12 @@ proc trunk_branch {name index tx ty} {
 }
 
 # Gate tap tree
-# The gates sit close together, so they are split by x into groups of
-# eight, each on a buffer at its centroid, and so on up to the tap. The
-# tree builder gave such a net a root of 16 loads.
+# The gates are split by x into groups of eight, each on a buffer at its
+# centroid, and so on up to the tap. The tree builder gave such a net a
+# root of 16 loads. It is built after the leaves, because the tree builder
+# moves each gate to its registers: grouped where the placer had left them,
+# the gatherer's gates ended up 300 to 400 um from their group buffers, with
+# 0.25 ns of slew at the slow corner (run 019).
 proc trunk_fanout {net name} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -189,6 +192,7 @@ proc trunk_fanout {net name} {
 
 set tap_nets {}
 set tree_nets {}
+set gate_tap_nets {}
 foreach attachment $attachments {
   lassign $attachment kind name tx ty
   set index [expr {min($trunk_count - 1, max(0, ($tx - $trunk_start) / $trunk_step))}]
@@ -210,7 +214,7 @@ foreach attachment $attachments {
         $iterm disconnect
         $iterm connect $net
       }
-      trunk_fanout $net clk_gates_$name
+      lappend gate_tap_nets $net clk_gates_$name
     }
     gate {
       set iterm [[dict get $gate_groups $name] findITerm CLK]
@@ -262,6 +266,34 @@ lappend tree_nets [[[$block findBTerm cfg_clk] getNet] getName]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 300 \
   -repair_clock_nets -apply_ndr none -clk_nets [join $tree_nets " "]
+
+# Gate roots
+# The tree builder moves each gate to its registers and puts the root
+# buffer of its subtree on top of it. In the gatherer's full rows,
+# legalization then parted the two by 120 to 190 um, and a slgcp_1 drove
+# that wire and a buf_16 input with up to 0.37 ns of slew at the slow
+# corner (run 019). Each root becomes a buf_8, with half the width and
+# input load, and is set beside its gate. The tree stage then holds both
+# in place while it legalizes.
+set root_master [[ord::get_db] findMaster sg13g2_buf_8]
+set moved_roots 0
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    $inst swapMaster $root_master
+    $inst setLocation $x $y
+    incr moved_roots
+  }
+}
+puts "clock trunk: $moved_roots gate root buffers moved beside their gates"
+
+foreach {net name} $gate_tap_nets {
+  trunk_fanout $net $name
+}
 
 # Balance
 # Early groups get a chain of buffers ahead of their tap or gate until each

@@ -200,29 +200,108 @@ dict for {sram iterm} $sram_clocks {
 }
 
 # Move each tap up or down the tree until the lead is in range
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  dict for {sram entry} $sram_taps {
-    lassign $entry buffer candidates index mean count
-    set lead [expr {$mean - [slow_arrival [get_pins $sram/A_CLK]]}]
-    if {$lead < $lead_low && $index < [llength $candidates] - 1} {
-      incr index
-    } elseif {$lead > $lead_high && $index > 0} {
-      incr index -1
-    } else {
-      continue
+# What moves is the head of the SRAM buffer's feed: the buffer itself, or
+# the first of the buffers that a wire cut put ahead of it alone.
+proc feed_head {buffer} {
+  set input [$buffer findITerm A]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isInputSignal]} { incr loads }
     }
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $candidates $index 0]
-    dict set sram_taps $sram [list $buffer $candidates $index $mean $count]
-    incr moved
+    if {$driver eq "" || $loads != 1 || ![string match wire* [$driver getName]]} { return $input }
+    set input [$driver findITerm A]
   }
-  if {!$moved} break
+}
+
+proc move_sram_taps {} {
+  global sram_taps lead_low lead_high
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {sram entry} $sram_taps {
+      lassign $entry buffer candidates index mean count
+      set lead [expr {$mean - [slow_arrival [get_pins $sram/A_CLK]]}]
+      if {$lead < $lead_low && $index < [llength $candidates] - 1} {
+        incr index
+      } elseif {$lead > $lead_high && $index > 0} {
+        incr index -1
+      } else {
+        continue
+      }
+      set input [feed_head $buffer]
+      $input disconnect
+      $input connect [lindex $candidates $index 0]
+      dict set sram_taps $sram [list $buffer $candidates $index $mean $count]
+      incr moved
+    }
+    if {!$moved} break
+  }
+}
+move_sram_taps
+
+# The tap nets' wires were cut at 500 um before the SRAM buffers joined
+# them, and the transform SRAM's buffer hung 1.2 mm from its tap's driver
+# (run 019), so the long wires are cut again and the leads set once more.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 500
+move_sram_taps
+
+# Gates beside their root buffers
+# Each gate and the root buffer beside it are set on the rows where they
+# stand and locked while the other cells make room. Left to legalization,
+# the gatherer's gates and roots still ended up 150 to 190 um apart.
+proc lock_on_row {inst taken} {
+  upvar $taken used
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x >= [$box xMax]} continue
+    if {$best eq "" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y)} { set best $row }
+  }
+  if {$best eq ""} { return 0 }
+  lassign [$best getOrigin] row_x row_y
+  set site [[$best getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+  while {1} {
+    set clear 1
+    foreach {from to} [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}] {
+      if {$x < $to && $x + $width > $from} { set clear 0; set x $to; break }
+    }
+    if {$clear} break
+  }
+  dict lappend used $row_y $x [expr {$x + $width}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus LOCKED
+  return 1
+}
+
+set taken [dict create]
+set locked {}
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*gcp* [[$gate getMaster] getName]]} continue
+  if {[lock_on_row $gate taken]} { lappend locked $gate }
+  lassign [$gate getLocation] gate_x gate_y
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set root [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
+    $root setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+    if {[lock_on_row $root taken]} { lappend locked $root }
+  }
 }
 global_connect
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [llength $locked] clock gates and root buffers held in place for legalization"
 estimate_parasitics -placement
 
 set report [open $out/4_cts.clock.rpt w]

@@ -17,11 +17,11 @@ for sdc in "$@"; do
     limited+=("$sdc")
   fi
 done
-if grep -n -i "clock.*slew\|slew.*clock" doc/plan.rst; then
-  echo "clock-slew: doc/plan.rst names a clock slew, which no check here measures"
-  exit 1
-fi
 if [ ${#limited[@]} -eq 0 ]; then
+  if grep -n -i "clock.*slew\|slew.*clock" doc/plan.rst; then
+    echo "clock-slew: doc/plan.rst names a clock slew, but no SDC sets set_max_transition -clock_path ($*)"
+    exit 1
+  fi
   echo "clock-slew: no SDC sets set_max_transition -clock_path ($*), so there is no clock-path limit to measure"
   exit 0
 fi
