@@ -664,6 +664,9 @@ tree inside these limits:
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 
+In flow run 020 the worst clock-path pin read 0.208 ns at the slow corner,
+at the input of a gatherer gate's root buffer.
+
 Floorplan
 ---------
 

@@ -216,3 +216,13 @@ WNS, TNS and hold are sign-off's own.
      - 0 (router and the kit's decks)
      - 1,895,359
      - ``make signoff``; ``buf_8`` clock leaves and ECO patch rounds (useful skew, clock leaves); setup and clock-pin slew met; SIGNOFF OPEN on mutants alone
+   * - 020
+     - clean clone of ``6c01cd1``
+     - GDS and the whole sign-off run
+     - +0.047
+     - 0
+     - +0.010
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,879,595
+     - ``make signoff``; clock-path transition limit of 0.3 ns in the constraints, gate tap tree after the leaves, gates locked beside their root buffers; worst clock-path slew 0.208 ns at the slow corner; SIGNOFF OPEN on mutants alone, every own check passes

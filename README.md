@@ -9,55 +9,50 @@ arrival, frequency and drift of all 48 candidates once per repetition. It is
 one flat block on IHP SG13G2 with a 140 MHz core clock, one
 derotate-and-correlate lane and six SRAM macros.
 
-![Routed layout, flow run 019](runs/019-make-signoff.png)
+![Routed layout, flow run 020](runs/020-make-signoff.png)
 
-The design is **not signed off**. Flow run 019 took the frozen RTL through
+The design is **not signed off**. Flow run 020 took the frozen RTL through
 `make signoff` to GDS and the whole sign-off run from an empty build folder,
 and ends in SIGNOFF OPEN (28 checks passed, mutants open), which is not a
 sign-off. The mutant check stays at 25 of 30 against a bar of 26. It is
 the only open sign-off check and stands in `signoff/pending` with its
-reason. Setup (+0.042 ns at the slow corner)
-and the slew at every clock pin are now met, with DRC on the kit's decks,
-LVS, IR drop, power, antennas, slew and capacitance, hold in both modes at
-every corner, gate simulation, coverage, equivalence, crossings, placement,
-macros, grid, routing and the constraint checks. Of the project's own
-checks, scan shift through all eight chains, the four-state reset
-simulation, the routed phase-generator loop and TopMetal2 pass. The
-clock-slew script fails: no SDC sets a clock-path limit for it to measure,
-and it fails wherever `doc/plan.rst` names a clock slew, which the plan
-now does for the clock-pin limit that sign-off's `clocks` check measures
-and passes.
+reason. Setup (+0.047 ns at the slow corner), hold in both modes at every
+corner, clock-pin slew, DRC on the kit's decks, LVS, IR drop, power,
+antennas, slew and capacitance, gate simulation, coverage, equivalence,
+crossings, placement, macros, grid, routing and the constraint checks all
+pass. Every one of the project's own checks passes too: scan shift through
+all eight chains, the four-state reset simulation, the routed
+phase-generator loop, the clock-path slew against the constraints' limit of
+0.3 ns at every corner in both modes, and TopMetal2.
 
 ## Targets and results
 
 The RTL is frozen at `83f9270`. Unless a row says otherwise, every figure
-comes from flow run 019 (`runs/019-make-signoff.rst`): `make signoff` in a
-clean clone with an empty build folder, with extracted parasitics and
-propagated clocks. Synthesis to routing ran at `544331b`, the ECO and final
-stages at `b6db36c`, and the sign-off run, the project's own checks and the
-views at `2cd563a`; no stage's inputs changed between them except the ECO
-stage's (the record gives the details).
+comes from flow run 020 (`runs/020-make-signoff.rst`): `make signoff` in a
+clean clone of `6c01cd1` with an empty build folder, with extracted
+parasitics and propagated clocks.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.042 ns (`u_gather.acc_q_2[14]`), TNS 0 (run 018: -0.924 ns) | sign-off `slack`, run 019 |
-| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.044 ns in the functional mode and +0.003 ns in shift (removal of `u_core_reset.u_sync.stage[1]` from `rst_n`), both at the fast corner | sign-off `slack`, run 019 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.047 ns (`u_gather.acc_q_2[17]`), TNS 0 | sign-off `slack`, run 020 |
+| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.037 ns in the functional mode and +0.010 ns in shift (removal of `u_core_reset.u_sync.stage[1]` from `rst_n`), both at the fast corner | sign-off `slack`, run 020 |
 | update time after a repetition's last beat | at most 25,000 cycles | 15,914 cycles | bench run `workload` |
-| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside (its check allows 96,000) | sign-off `size`, runs 018 and 019 |
-| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.94% at the start | `flow/settings.tcl`, run 019 |
+| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside (its check allows 96,000) | sign-off `size`, runs 018 to 020 |
+| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.94% at the start | `flow/settings.tcl`, run 020 |
 | pin edges | tone south, reports north, clocks, register port and scan west | held | `scripts/check_floorplan.py`, `make views-check` |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`) |
-| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.084% on VDD, 0.074% on VSS | sign-off `ir`, run 019 |
-| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0: +2.825 ns (`freq_q[16]` to `phase_q[23]`) | `make phase-loop`, run 019 |
-| SRAM clocks ahead of their input registers | about 0.75 ns | 0.556 to 0.759 ns at the slow corner, 41 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, run 019 |
-| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 102 ps (run 018: 703 ps on 14 pins) | sign-off `clocks`, run 019 |
-| slew and capacitance | Liberty limits | met at every corner in both modes | sign-off `electrical`, run 019 |
-| antenna ratio | the kit's rules | met (two rounds of repair in the final stage) | sign-off `antenna`, run 019 |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,474 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 019 |
-| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 019 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 019 |
-| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic | sign-off `mutants`, run 019 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too); `views-check` finds all 213 ports on their edges | `make views`, run 019 |
+| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 020 |
+| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.058% on VDD, 0.065% on VSS | sign-off `ir`, run 020 |
+| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0: +2.820 ns (`freq_q[0]` to `phase_q[17]`) | `make phase-loop`, run 020 |
+| SRAM clocks ahead of their input registers | about 0.75 ns | 0.567 to 0.757 ns at the slow corner, 54 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, run 020 |
+| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 87 ps | sign-off `clocks`, run 020 |
+| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.208 ns at the slow corner (run 019, with no limit set: 0.373 ns) | `make clock-slew`, run 020 |
+| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 020 |
+| antenna ratio | the kit's rules | met (two rounds of repair in the final stage) | sign-off `antenna`, run 020 |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,379 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 020 |
+| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 020 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 020 |
+| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic | sign-off `mutants`, run 020 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 020 |
 
 ## Closed and open
 
@@ -66,37 +61,39 @@ table (`doc/design_review.rst`), the bit-exact model with its cases, the full
 RTL at one lane, frozen at `83f9270` with its outline, and the testbench.
 The flow runs from synthesis to GDS as the project's own stages: the SRAM
 capture registers are held at their pins, the clock tree is the plan's trunk
-with a tap for each region and `buf_8` leaves, scan shift gets its own hold
+with a tap for each region and `buf_8` leaves, built to the constraints'
+clock-path transition limit at the slow corner, scan shift gets its own hold
 and removal repair, an ECO stage repairs the routed design on extracted
 parasitics that match sign-off's (a full round, then patch rounds that
 delay failing registers' clocks, take registers off detoured clock leaves
 and repair hold, routing only the changed nets), the final stage repeats
 antenna repair until no net breaks the rule, and `make views` writes the
 hand-off views. `make signoff` runs every stage, the whole sign-off run
-with its record, the project's own checks and the views, and fails if any
-of them fails. The project's own checks are each seen to fail on a spoiled
-input, and the constraint check now also fails where an output port has no
-maximum output delay. Setup and clock-pin slew, open since run 015, are met
-in run 019.
+with its record, every one of the project's own checks and the views, and
+fails if any of them fails. Sign-off's OPEN verdict exits with 0, so the
+target passes while a pending item is still open, as in run 020. The
+project's own checks are each seen to fail on a spoiled input. The
+clock-slew check, which failed in run 019 for want of a limit, measures the
+constraints' limit from run 020 on and passes.
 
 Open (the sign-off miss stands in `signoff/pending` with its reason):
-- the project's clock-slew script fails in run 019, because `doc/plan.rst`
-  names the clock-pin slew limit (150 ps at the typical corner) and no SDC
-  sets `set_max_transition -clock_path` for the script to measure; the
-  limit itself is met at sign-off (`clocks`, 102 ps worst). Setting the
-  limit in the SDC, at every corner and on every clock-network pin, is the
-  next step;
 - the mutant check at 25 of 30 since the timing changes of `b9c40cd`
   moved the draw; all five survivors are equivalent at the ports, as
-  `doc/plan.rst` (Surviving mutants) explains, so no test can show them;
-- thin margins: setup +0.042 ns on the gatherer's accumulator read, which
-  the ECO stage reaches with useful skew on five accumulator registers, and
-  removal +0.003 ns in shift mode at the fast corner on the core reset
+  `doc/plan.rst` (Surviving mutants) explains, so no test can show them.
+  Sign-off's proofs leave them undecided, and a trial run of the mutant
+  check alone with a patience of 16 in place of 4 left the same five;
+- thin margins: setup +0.047 ns on the gatherer's accumulator read, which
+  the ECO stage reaches with useful skew on one accumulator register, and
+  removal +0.010 ns in shift mode at the fast corner on the core reset
   synchronizer, which the ECO stage (functional constraints only) does not
-  repair; the gatherer's rows are still 89 to 98% full after the clock
-  tree, so late repairs there land up to 150 um from where they were meant;
+  repair; the gatherer's rows are still full after the clock tree, so late
+  repairs there land far from where they were meant;
+- the clock-path limit of 0.3 ns was set after trials on run 019's
+  placement, against the worst pins that the tree stage leaves; neither the
+  tree stage nor the ECO stage repairs a tree pin that goes over it, so a
+  later layout can miss it, which `make signoff` would then report;
 - two SRAM clocks lead their input registers by less than the tree stage's
-  0.6 ns aim (`gen_hist[1]` 0.556 ns, `u_xform.u_mem` 0.591 ns); the stage
+  0.6 ns aim (`gen_hist[3]` 0.567 ns, `u_corr` 0.587 ns); the stage
   takes the best tree net it finds and does not enforce the window, and
   hold at those SRAMs is met;
 - the size: sign-off counts 64,353 logic cells, 2.0 times the planned
