@@ -56,7 +56,7 @@ phase-loop:
 	CHECK_DB=$(PHASE_DB) CHECK_SDC=constraints/nprach_func.sdc CHECK_SPEF=$(call spef,$(PHASE_DB)) \
 	  $(OWN_STA) scripts/phase_loop.tcl 2>&1 | tee $(CHECKS)/phase_loop/phase_loop.log
 
-# tests/cases/phase_loop_bad.sdc adds 1.3 ns of setup uncertainty
+# tests/cases/phase_loop_bad.sdc sets a setup uncertainty of a whole clk period
 phase-loop-bad:
 	mkdir -p $(CHECKS)/phase_loop_bad $(CHECKS)/spef
 	if CHECK_DB=$(PHASE_DB) CHECK_SDC=tests/cases/phase_loop_bad.sdc CHECK_SPEF=$(call spef,$(PHASE_DB)) \

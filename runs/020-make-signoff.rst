@@ -275,6 +275,15 @@ ports on their edges. The sign-off figures went to ``runs/signoff.csv``.
 ``make signoff`` ended with status 0: sign-off's OPEN verdict exits with 0,
 and every own check passed. The design is still not signed off.
 
+``make -k checks-bad``, run afterwards on the same build, saw the scan,
+four-state, clock-slew and TopMetal2 checks fail on their spoiled inputs
+(the clock-slew check with 16,520 pins over a 20 ps limit at the slow
+corner). The phase-loop check did not: its spoiled constraints added 1.5 ns
+of setup uncertainty, and the loop keeps 2.8 ns of slack (it did in run 019
+as well), so the spoiled case passed. It now sets an uncertainty of a whole
+``clk`` period, and on this run's database the check reads -4.120 ns there
+and fails, as it should.
+
 Before and after
 ----------------
 
