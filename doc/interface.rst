@@ -5,7 +5,7 @@ The block has two clocks, a tone input stream from the receive FFT, a report
 output stream to the uplink MAC, a register port on its own clock, and scan.
 This document gives what is seen at each port and register, and the outcome
 wherever two requests meet on one address or resource. Number formats and the
-signal processing are in ``doc/plan.rst``.
+signal processing are in the design plan.
 
 Ports
 -----
@@ -150,7 +150,7 @@ Tone input
 (0 to 47) in [37:32], the antenna in [38] and the occasion-start tag in [39].
 A symbol is 96 beats, one for each antenna and bin, in any order. There may be
 any number of idle cycles between beats. The framing, the error rules and the
-occasion start are in ``doc/plan.rst`` (Occasions and framing).
+occasion start are in the design plan (Occasions and framing).
 
 ``tone_ready`` is low during a core reset, and high otherwise except in the
 three stall cases of the update schedule. It never depends combinationally on
@@ -160,7 +160,7 @@ Report output
 -------------
 
 Each update sends 96 beats, two for each candidate in order 0 to 47, in the
-format of ``doc/plan.rst`` (Report). ``report_valid`` stays high until the beat
+format of the design plan (Report). ``report_valid`` stays high until the beat
 is taken. While ``report_valid`` is low, ``report_data`` holds the last beat
 that was taken, so the bus only toggles when a new beat is presented; after a
 core reset it is undefined until the first beat. Holding ``report_ready`` low stalls the update for as long as it is

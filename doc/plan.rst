@@ -12,7 +12,7 @@ and six SRAM macros, and two instances sit in the baseband ASIC, one per track
 sector.
 
 This document is the specification. Port and register behaviour is in
-``doc/interface.rst``. The Python model in ``model/`` implements exactly what
+the interface document (Mammoth-NPRACH interface). The Python model in ``model/`` implements exactly what
 is written here, and the RTL is bit-exact against it.
 
 Signal processing
@@ -603,7 +603,7 @@ synchronizer, placed with the unit, so that no reset net spans the die. All
 stages release in the same cycle, so the units leave reset together.
 The other domain's reset reaches the register-port handshake only through
 ``nprach_sync`` stages, asserted and released synchronously, as described in
-``doc/interface.rst``.
+the interface document (Resets).
 
 Scan has eight chains: seven in the ``clk`` domain, balanced and stitched by
 placement, and one in the ``cfg_clk`` domain. No chain crosses a domain or ends

@@ -106,8 +106,8 @@ estimate_parasitics -placement
 # Early SRAM clocks
 # Each SRAM gets a buffer at its clock pin, fed from a net of the tree above
 # the register nearest that pin. The net is chosen so that the SRAM clock
-# leads the mean arrival at the registers driving the SRAM's inputs by 0.6
-# to 0.95 ns at the slow corner. Nets below a clock gate never qualify, so
+# leads the mean arrival at the registers driving the SRAM's inputs by 0.70
+# to 0.85 ns at the slow corner. Nets below a clock gate never qualify, so
 # the SRAM clock is not gated.
 proc slow_arrival {pin} {
   sta::worst_slack_cmd max
@@ -149,9 +149,9 @@ proc tree_above {iterm} {
   return $nets
 }
 
-set lead_low 0.6
-set lead_high 0.95
-set first_guess 0.9
+set lead_low 0.70
+set lead_high 0.85
+set first_guess 0.8
 set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set offset [ord::microns_to_dbu [expr {$macro_halo + 5.0}]]
 set sram_taps {}
@@ -218,23 +218,33 @@ proc feed_head {buffer} {
 
 proc move_sram_taps {} {
   global sram_taps lead_low lead_high
-  for {set round 0} {$round < 4} {incr round} {
+  set aim [expr {($lead_low + $lead_high) / 2}]
+  set tried [dict create]
+  for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set moved 0
     dict for {sram entry} $sram_taps {
       lassign $entry buffer candidates index mean count
       set lead [expr {$mean - [slow_arrival [get_pins $sram/A_CLK]]}]
-      if {$lead < $lead_low && $index < [llength $candidates] - 1} {
-        incr index
-      } elseif {$lead > $lead_high && $index > 0} {
-        incr index -1
+      dict set tried $sram $index $lead
+      if {$lead < $lead_low} {
+        set next [expr {$index + 1}]
+      } elseif {$lead > $lead_high} {
+        set next [expr {$index - 1}]
       } else {
         continue
       }
+      if {$next < 0 || $next >= [llength $candidates]} continue
+
+      # Where the window falls between two neighbouring nets, the tap
+      # settles on whichever of them gives the lead nearer the middle.
+      if {[dict exists $tried $sram $next] && abs([dict get $tried $sram $next] - $aim) >= abs($lead - $aim)} continue
+
       set input [feed_head $buffer]
       $input disconnect
-      $input connect [lindex $candidates $index 0]
-      dict set sram_taps $sram [list $buffer $candidates $index $mean $count]
+      $input connect [lindex $candidates $next 0]
+      dict set sram_taps $sram [list $buffer $candidates $next $mean $count]
+      puts [format "cts: %s lead %.3f, tap moved to %s" $sram $lead [[lindex $candidates $next 0] getName]]
       incr moved
     }
     if {!$moved} break
@@ -302,6 +312,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "cts: [llength $locked] clock gates and root buffers held in place for legalization"
+
+# Legalization moves the SRAM buffers and the wire cuts ahead of them,
+# which shifted leads by up to 0.2 ns in trials, so the taps are set once
+# more. This only reconnects the feeds to neighbouring nets of the chain.
+move_sram_taps
 estimate_parasitics -placement
 
 set report [open $out/4_cts.clock.rpt w]
