@@ -882,3 +882,8 @@ cycles and core resets at many points of an update confirmed:
 The control survivor re-samples ``rep_full`` at every cycle of an update.
 ``rep_full`` only changes with ``rep_done``, which stall 2 keeps out of an
 update, so the snapshot never changes.
+
+Sign-off gives each of its equivalence proofs 20 s of processor time, both
+at the project's patience of 4 and in a trial at 16 (the command lines that
+it writes beside its proof logs), and all five ended undecided. We have no
+test that can catch them, so the check stays open at 25 of 30.

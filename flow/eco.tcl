@@ -14,7 +14,6 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 read_corners
 read_db $out/5_2_route.odb
 set ::clock_tree_built 1
-read_constraints
 keep_sram_outputs
 set block [ord::get_db_block]
 
@@ -71,6 +70,14 @@ proc net_pins {} {
 }
 
 extract $out/5_2_route.odb $out/5_3_eco.0.spef
+
+# Port budgets
+# The constraints time the ports against the register nearest the mean clock
+# arrival, chosen when they are read. Read before the parasitics, they took
+# a register 0.15 ns earlier than the one sign-off takes, and the report
+# input's paths passed here by 0.107 ns and missed sign-off by 0.041 ns
+# (run 021). So they are read once the routed design is extracted.
+read_constraints
 report_state "routed"
 
 for {set round 1} {$round <= $rounds} {incr round} {

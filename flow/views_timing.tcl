@@ -20,8 +20,8 @@ foreach sram $srams {
 
 read_db $::env(VIEWS_IN)/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
 read_spef $out/nprach_top.spef
+read_sdc $::env(VIEWS_SDC)
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
