@@ -117,7 +117,7 @@ First review
      - medium
      - SRAM clocks are built about 0.75 ns ahead of their drivers.
      - sign-off hold at both corners after the clock tree
-     - passes: clocks 0.567 to 0.757 ns ahead at the slow corner, 54 hold cells at the pin rows (flow run 020; two SRAMs lead by less than the tree stage's 0.6 ns aim); after the ECO stage hold is met everywhere, worst +0.037 ns in the functional mode and +0.010 ns in shift (flow run 020)
+     - passes: clocks 0.725 to 0.863 ns ahead at the slow corner, 12 hold cells at the pin rows (flow runs 021 and 022; the tree stage aims at 0.70 to 0.85 ns); after the ECO stage hold is met everywhere, worst +0.021 ns at the fast corner in both modes (flow run 022)
    * - R12
      - Shared units sit off-centre, so with two lanes only the far lane would
        get an extra stage under the 1.2 mm rule.
@@ -132,7 +132,7 @@ First review
      - Their region is the opening column plus the corridor east of the
        correlation memory.
      - CI density report per region at global placement, failing above 0.70
-     - the density check passes, but the gatherer's registers are placed in the middle of the corridor and not in this region (flow runs 010 to 019), where its rows are 89 to 98% full after the clock tree; with ``buf_8`` clock leaves and the ECO stage's patch rounds, setup and every clock-pin slew are met there (flow run 019), and with each gate locked beside its root buffer the clock-path slew is met too (+0.047 ns setup, 0.208 ns worst clock-path slew, flow run 020); passes, with a thin setup margin
+     - the density check passes, but the gatherer's registers are placed in the middle of the corridor and not in this region (flow runs 010 to 019), where its rows are 89 to 98% full after the clock tree; with ``buf_8`` clock leaves and the ECO stage's patch rounds, setup and every clock-pin slew are met there (flow run 019), and with each gate locked beside its root buffer the clock-path slew is met too (+0.047 ns setup, 0.208 ns worst clock-path slew, flow run 020; +0.115 ns and 0.226 ns in flow run 022); passes, with a thin setup margin
    * - R14
      - The phase-generator loop is about 6.3 ns of the 6.94 ns available at
        the slow corner.
@@ -140,7 +140,7 @@ First review
      - Parallel-prefix adders, the load merged into the select, the loop's
        registers placed together.
      - placed and routed slack per lane
-     - passes: routed +2.820 ns at the slow corner on the frozen RTL (flow run 020)
+     - passes: routed +2.876 ns at the slow corner on the frozen RTL (flow run 022)
    * - R15
      - Sign-off lets the netlist hold 1.5 times ``cells``, so 64,000 admits
        96,000 logic cells.

@@ -642,8 +642,14 @@ of the early taps and gates then bring every group's mean arrival to within
 0.05 ns of the latest. ``cfg_clk`` gets its own small tree.
 
 Each SRAM clock is then hung on the tree net that leads the mean arrival at
-the SRAM's input registers by 0.6 to 0.95 ns at the slow corner. The tree
-stage also gives every gate enable that comes from over 100 um away a
+the SRAM's input registers by 0.70 to 0.85 ns at the slow corner. The tap
+moves one net at a time along the chain above the register nearest the
+SRAM's clock pin. Where the window falls between two neighbouring nets, it
+stays on the one nearer 0.775 ns. Legalization then moves the SRAM buffers
+by enough to shift a lead by up to 0.2 ns, so the taps are set once more
+after it. In flow run 021 the six leads were 0.725 to 0.863 ns, with 12
+hold cells at the SRAM pin rows (54 in run 020, with leads of 0.567 to
+0.757 ns). The tree stage also gives every gate enable that comes from over 100 um away a
 ``buf_8`` at its driver, because timing repair does not work on the path into
 a gate's enable.
 
@@ -664,8 +670,8 @@ tree inside these limits:
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 
-In flow run 020 the worst clock-path pin read 0.208 ns at the slow corner,
-at the input of a gatherer gate's root buffer.
+In flow run 022 the worst clock-path pin read 0.226 ns at the slow corner
+(0.208 ns in run 020), at the input of a gatherer gate's root buffer.
 
 Floorplan
 ---------
@@ -721,6 +727,11 @@ repairs the routed design on extracted parasitics:
    fast one, as sign-off does. On the final database of run 015 this gives
    exactly sign-off's figures (setup -2.458 ns, hold -0.242 ns fast and
    -0.134 ns slow, 101 slew violations).
+
+   The constraints are read only now. They refer the port delays to the
+   register nearest the mean clock arrival, chosen as they are read, and
+   without wire parasitics that choice fell on a register 0.15 ns earlier
+   than sign-off's (flow run 021).
 3. Slew and capacitance, then setup, then hold (with the margin of 0.05 ns
    of the earlier stages) are repaired, with the delay cells kept for hold.
    Only new and resized cells move.

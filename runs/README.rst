@@ -226,3 +226,23 @@ WNS, TNS and hold are sign-off's own.
      - 0 (router and the kit's decks)
      - 1,879,595
      - ``make signoff``; clock-path transition limit of 0.3 ns in the constraints, gate tap tree after the leaves, gates locked beside their root buffers; worst clock-path slew 0.208 ns at the slow corner; SIGNOFF OPEN on mutants alone, every own check passes
+   * - 021
+     - clean clone of ``d174e96``
+     - GDS; sign-off stopped during DRC
+     - -0.041
+     - -0.132
+     - +0.041
+     - 0
+     - 0 (router); decks not finished
+     - 1,878,171
+     - ``make signoff``; SRAM clock leads 0.725 to 0.863 ns; slack failed on the report input, which the ECO stage had timed against a port reference register chosen before extraction
+   * - 022
+     - ``02d1922`` in the build folder of run 021 (stages to routing unchanged)
+     - GDS and the whole sign-off run
+     - +0.115
+     - 0
+     - +0.021
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,878,595
+     - ``make signoff``; the ECO stage reads the constraints after extraction; report input repaired with useful skew; SIGNOFF OPEN on mutants alone, every own check passes

@@ -9,14 +9,13 @@ arrival, frequency and drift of all 48 candidates once per repetition. It is
 one flat block on IHP SG13G2 with a 140 MHz core clock, one
 derotate-and-correlate lane and six SRAM macros.
 
-![Routed layout, flow run 020](runs/020-make-signoff.png)
+![Routed layout, flow run 022](runs/022-make-signoff.png)
 
-The design is **not signed off**. Flow run 020 took the frozen RTL through
-`make signoff` to GDS and the whole sign-off run from an empty build folder,
-and ends in SIGNOFF OPEN (28 checks passed, mutants open), which is not a
+The design is **not signed off**. Flow run 022 took the frozen RTL through
+`make signoff` to GDS and the whole sign-off run, and ends in SIGNOFF OPEN (28 checks passed, mutants open), which is not a
 sign-off. The mutant check stays at 25 of 30 against a bar of 26. It is
 the only open sign-off check and stands in `signoff/pending` with its
-reason. Setup (+0.047 ns at the slow corner), hold in both modes at every
+reason. Setup (+0.115 ns at the slow corner), hold in both modes at every
 corner, clock-pin slew, DRC on the kit's decks, LVS, IR drop, power,
 antennas, slew and capacitance, gate simulation, coverage, equivalence,
 crossings, placement, macros, grid, routing and the constraint checks all
@@ -28,36 +27,39 @@ phase-generator loop, the clock-path slew against the constraints' limit of
 ## Targets and results
 
 The RTL is frozen at `83f9270`. Unless a row says otherwise, every figure
-comes from flow run 020 (`runs/020-make-signoff.rst`): `make signoff` in a
-clean clone of `6c01cd1` with an empty build folder, with extracted
-parasitics and propagated clocks.
+comes from flow run 022 (`runs/022-make-signoff.rst`): `make signoff` at
+`02d1922`, with extracted parasitics and propagated clocks. It ran in the
+build folder of run 021, a clean clone of `d174e96` started from an empty
+folder, and kept that run's stages up to detailed routing because their
+inputs had not changed; the ECO and final stages, sign-off, the own checks
+and the views ran at `02d1922`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.047 ns (`u_gather.acc_q_2[17]`), TNS 0 | sign-off `slack`, run 020 |
-| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.037 ns in the functional mode and +0.010 ns in shift (removal of `u_core_reset.u_sync.stage[1]` from `rst_n`), both at the fast corner | sign-off `slack`, run 020 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.115 ns (`report_ready` to `u_report.report_data[54]`), TNS 0 | sign-off `slack`, run 022 |
+| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.021 ns in both modes at the fast corner (`u_est.rp_data[28]` to `u_report.report_data[21]`); removal in shift +0.062 ns | sign-off `slack`, run 022 |
 | update time after a repetition's last beat | at most 25,000 cycles | 15,914 cycles | bench run `workload` |
-| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside (its check allows 96,000) | sign-off `size`, runs 018 to 020 |
-| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.94% at the start | `flow/settings.tcl`, run 020 |
+| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside (its check allows 96,000) | sign-off `size`, runs 018 to 022 |
+| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.94% at the start | `flow/settings.tcl`, run 022 |
 | pin edges | tone south, reports north, clocks, register port and scan west | held | `scripts/check_floorplan.py`, `make views-check` |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 020 |
-| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.058% on VDD, 0.065% on VSS | sign-off `ir`, run 020 |
-| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0: +2.820 ns (`freq_q[0]` to `phase_q[17]`) | `make phase-loop`, run 020 |
-| SRAM clocks ahead of their input registers | about 0.75 ns | 0.567 to 0.757 ns at the slow corner, 54 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, run 020 |
-| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 87 ps | sign-off `clocks`, run 020 |
-| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.208 ns at the slow corner (run 019, with no limit set: 0.373 ns) | `make clock-slew`, run 020 |
-| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 020 |
-| antenna ratio | the kit's rules | met (two rounds of repair in the final stage) | sign-off `antenna`, run 020 |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,379 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 020 |
-| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 020 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 020 |
-| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic | sign-off `mutants`, run 020 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 020 |
+| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 022 |
+| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.057% on VDD, 0.062% on VSS | sign-off `ir`, run 022 |
+| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0, the only lane: +2.876 ns (`freq_q[16]` to `phase_q[23]`) | `make phase-loop`, run 022 |
+| SRAM clocks ahead of their input registers | about 0.75 ns | 0.725 to 0.863 ns at the slow corner, 12 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, runs 021 and 022 |
+| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 93.6 ps | sign-off `clocks`, run 022 |
+| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.226 ns at the slow corner, none of 17,303 pins over | `make clock-slew`, run 022 |
+| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 022 |
+| antenna ratio | the kit's rules | met (three rounds of repair in the final stage) | sign-off `antenna`, run 022 |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,588 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 022 |
+| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 022 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 022 |
+| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic | sign-off `mutants`, run 022 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 022 |
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the bit-exact model with its cases, the full
+Closed: the specification (the design plan and the interface document), the
+review table (design review), the bit-exact model with its cases, the full
 RTL at one lane, frozen at `83f9270` with its outline, and the testbench.
 The flow runs from synthesis to GDS as the project's own stages: the SRAM
 capture registers are held at their pins, the clock tree is the plan's trunk
@@ -71,7 +73,7 @@ antenna repair until no net breaks the rule, and `make views` writes the
 hand-off views. `make signoff` runs every stage, the whole sign-off run
 with its record, every one of the project's own checks and the views, and
 fails if any of them fails. Sign-off's OPEN verdict exits with 0, so the
-target passes while a pending item is still open, as in run 020. The
+target passes while a pending item is still open, as in run 022. The
 project's own checks are each seen to fail on a spoiled input. The
 clock-slew check, which failed in run 019 for want of a limit, measures the
 constraints' limit from run 020 on and passes.
@@ -79,26 +81,29 @@ constraints' limit from run 020 on and passes.
 Open (the sign-off miss stands in `signoff/pending` with its reason):
 - the mutant check at 25 of 30 since the timing changes of `b9c40cd`
   moved the draw; all five survivors are equivalent at the ports, as
-  `doc/plan.rst` (Surviving mutants) explains, so no test can show them.
+  the design plan (Surviving mutants) explains, so no test can show them.
   Sign-off's proofs leave them undecided, and a trial run of the mutant
-  check alone with a patience of 16 in place of 4 left the same five;
-- thin margins: setup +0.047 ns on the gatherer's accumulator read, which
-  the ECO stage reaches with useful skew on one accumulator register, and
-  removal +0.010 ns in shift mode at the fast corner on the core reset
-  synchronizer, which the ECO stage (functional constraints only) does not
-  repair; the gatherer's rows are still full after the clock tree, so late
-  repairs there land far from where they were meant;
+  check alone with a patience of 16 in place of 4 left the same five, and
+  its proofs stopped at 20 s of processor time at both patiences;
+- thin margins: hold +0.021 ns at the fast corner on a report register
+  whose clock the ECO stage delayed for setup, and setup +0.115 ns, which
+  the ECO stage reaches with useful skew on 22 registers (the gatherer's
+  accumulator and the report input's); the ECO stage times only the
+  functional constraints, and the gatherer's rows are still full after the
+  clock tree, so late repairs there land far from where they were meant;
+- the final stage's own timing report reads the constraints before the
+  parasitics and does not scale the capacitance, so its figures are not
+  sign-off's (+0.245 ns there against +0.115 ns);
 - the clock-path limit of 0.3 ns was set after trials on run 019's
   placement, against the worst pins that the tree stage leaves; neither the
   tree stage nor the ECO stage repairs a tree pin that goes over it, so a
   later layout can miss it, which `make signoff` would then report;
-- two SRAM clocks lead their input registers by less than the tree stage's
-  0.6 ns aim (`gen_hist[3]` 0.567 ns, `u_corr` 0.587 ns); the stage
-  takes the best tree net it finds and does not enforce the window, and
-  hold at those SRAMs is met;
+- one SRAM clock leads its input registers by more than the tree stage's
+  window of 0.70 to 0.85 ns (`gen_hist[3]`, 0.863 ns), because the
+  neighbouring tree net gives 0.655 ns;
 - the size: sign-off counts 64,353 logic cells, 2.0 times the planned
   32,000 and 353 over the ceiling of twice that, while its own check allows
-  96,000 (R15 in `doc/design_review.rst`); the lane's 16 multipliers alone
+  96,000 (R15 in the design review); the lane's 16 multipliers alone
   take about 20,000, and earlier documents gave the flow's older count of
   59,048;
 - the flow and sign-off read the platform's copy of the cell Liberty
