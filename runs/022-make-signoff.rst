@@ -169,9 +169,10 @@ Weaknesses
 * Hold is met by 21 ps on a report register whose clock the patch round
   delayed for setup; the patch round repairs hold with a margin of 0.02 ns.
 * The final stage's own timing figures (``6_final.timing.rpt``) still read
-  the constraints before the parasitics and do not scale the capacitance,
-  so they differ from sign-off's (+0.245 ns there against +0.115 ns). Only
-  sign-off's figures are quoted.
+  the constraints before the parasitics, do not scale the capacitance and
+  come from an extraction without the cut resistances that the ECO stage
+  sets, so they differ from sign-off's (+0.245 ns there against
+  +0.115 ns). Only sign-off's figures are quoted.
 * ``gen_hist[3]``'s SRAM clock leads by 0.863 ns, just over the window,
   because its neighbouring net gives 0.655 ns.
 * The clock-path limit of 0.3 ns is still not repaired by any stage: the

@@ -92,8 +92,9 @@ Open (the sign-off miss stands in `signoff/pending` with its reason):
   functional constraints, and the gatherer's rows are still full after the
   clock tree, so late repairs there land far from where they were meant;
 - the final stage's own timing report reads the constraints before the
-  parasitics and does not scale the capacitance, so its figures are not
-  sign-off's (+0.245 ns there against +0.115 ns);
+  parasitics, does not scale the capacitance and extracts without the cut
+  resistances that the ECO stage sets, so its figures are not sign-off's
+  (+0.245 ns there against +0.115 ns);
 - the clock-path limit of 0.3 ns was set after trials on run 019's
   placement, against the worst pins that the tree stage leaves; neither the
   tree stage nor the ECO stage repairs a tree pin that goes over it, so a
