@@ -132,6 +132,14 @@ ports on their edges. The sign-off figures went to ``runs/signoff.csv``.
 ``make signoff`` ended without error: sign-off's OPEN verdict exits with 0,
 and every own check passed. The design is still not signed off.
 
+``make -k checks-bad`` on the same build then saw each own check fail on
+its spoiled input, as it should: the scan shift with 133 and 119 wrong bits
+on the two spoiled chains, the four-state simulation with 1,737 of 1,749
+samples unknown, the phase-generator loop at -4.064 ns under a whole
+period of extra setup uncertainty, the clock-slew check against a 20 ps
+limit (16,571 pins over at the slow corner), and the TopMetal2 check on eight
+drawn shapes.
+
 Before and after
 ----------------
 
