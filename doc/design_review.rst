@@ -144,11 +144,12 @@ First review
    * - R15
      - Sign-off lets the netlist hold 1.5 times ``cells``, so 64,000 admits
        96,000 logic cells.
-     - not adopted
-     - The limit is a ceiling at twice the planned size; the 32,000 target is
-       reported against the measured ``logic_cells``.
-     - first synthesis
-     - recorded: 59,050 logic cells against 32,000 (flow run 005); on the frozen RTL sign-off counts 64,353, over the 64,000 ceiling by 353 (flow runs 018 to 020); open
+     - adopted
+     - The limit is a ceiling at twice the planned size, so the sign-off
+       configuration sets the size ratio to 1.0 and the check holds the
+       netlist to 64,000.
+     - sign-off ``size``
+     - fails: 59,050 logic cells against 32,000 (flow run 005); on the frozen RTL sign-off counts 64,353, over the 64,000 ceiling by 353 (flow runs 018 to 022); pending
 
 Second review
 -------------

@@ -526,9 +526,10 @@ for one lane.
 
 The design is therefore about 1.6 times the planned 32,000 cells even at one
 lane. A lane alone is about 21,000 cells against the 11,000 of the first
-estimate, because its 16 multipliers dominate. The sign-off ceiling
-(``cells`` of 64,000, of which the netlist may hold 1.5 times) is met, and the
-measured count is reported against the 32,000 target. The design holds about
+estimate, because its 16 multipliers dominate. The limits give ``cells`` as
+64,000, the ceiling at twice the plan. Sign-off would let the netlist hold
+1.5 times that, so our configuration sets its size ratio to 1.0 and the check
+holds the netlist to the ceiling itself. The design holds about
 9,700 flops at one lane, of which 3,648 are the gatherer's accumulators.
 
 The outline follows from the measured area. The floorplan script summed the
@@ -557,9 +558,9 @@ and CORR (2,165 um), each with 40 um halos and 100 um channels, which leaves
 the east end of the die for the gatherer, the peak detector, the report FIFO
 and the pin openings. With Booth multipliers, sign-off's ``size`` check
 counts 64,353 logic cells in the synthesized netlist of the frozen RTL,
-buffers and ties aside (flow runs 018 and 019). That is twice the planned
-32,000 and 353 cells over the ceiling of twice that, which the check itself
-sets at 96,000.
+buffers and ties aside (flow runs 018 to 022). That is twice the planned
+32,000 and 353 cells over the ceiling, so the ``size`` check fails and stands
+in the pending list. A smaller netlist needs an RTL change after the freeze.
 
 Unreachable limits
 ~~~~~~~~~~~~~~~~~~

@@ -39,7 +39,7 @@ and the views ran at `02d1922`.
 | core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.115 ns (`report_ready` to `u_report.report_data[54]`), TNS 0 | sign-off `slack`, run 022 |
 | hold at the fast corner, 50 ps uncertainty | met | met: worst +0.021 ns in both modes at the fast corner (`u_est.rp_data[28]` to `u_report.report_data[21]`); removal in shift +0.062 ns | sign-off `slack`, run 022 |
 | update time after a repetition's last beat | at most 25,000 cycles | 15,914 cycles | bench run `workload` |
-| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside (its check allows 96,000) | sign-off `size`, runs 018 to 022 |
+| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside | sign-off `size`, runs 018 to 022 (held to the ceiling from this commit on) |
 | outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.94% at the start | `flow/settings.tcl`, run 022 |
 | pin edges | tone south, reports north, clocks, register port and scan west | held | `scripts/check_floorplan.py`, `make views-check` |
 | layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 022 |
@@ -103,10 +103,11 @@ Open (the sign-off miss stands in `signoff/pending` with its reason):
   window of 0.70 to 0.85 ns (`gen_hist[3]`, 0.863 ns), because the
   neighbouring tree net gives 0.655 ns;
 - the size: sign-off counts 64,353 logic cells, 2.0 times the planned
-  32,000 and 353 over the ceiling of twice that, while its own check allows
-  96,000 (R15 in the design review); the lane's 16 multipliers alone
-  take about 20,000, and earlier documents gave the flow's older count of
-  59,048;
+  32,000 and 353 over the ceiling of twice that. The check would allow
+  1.5 times the ceiling, so the sign-off configuration sets its size ratio
+  to 1.0 (R15 in the design review), and the check now fails and stands in
+  `signoff/pending`. The lane's 16 multipliers alone take about 20,000, and
+  earlier documents gave the flow's older count of 59,048;
 - the flow and sign-off read the platform's copy of the cell Liberty
   (revision 0.1.3); the kit's own copy is 0.1.4, under which the placed phase
   loop of run 005 read -0.260 ns instead of +0.085 ns;
