@@ -671,7 +671,7 @@ tree inside these limits:
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 
-In flow run 022 the worst clock-path pin read 0.226 ns at the slow corner
+In flow runs 022 and 023 the worst clock-path pin read 0.226 ns at the slow corner
 (0.208 ns in run 020), at the input of a gatherer gate's root buffer.
 
 Floorplan

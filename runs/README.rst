@@ -246,3 +246,13 @@ WNS, TNS and hold are sign-off's own.
      - 0 (router and the kit's decks)
      - 1,878,595
      - ``make signoff``; the ECO stage reads the constraints after extraction; report input repaired with useful skew; SIGNOFF OPEN on mutants alone, every own check passes
+   * - 023
+     - ``9c0f061``, clean clone and empty build folder
+     - GDS and the whole sign-off run
+     - +0.115
+     - 0
+     - +0.021
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,878,595
+     - ``make signoff`` from a clean checkout; databases equal runs 021 and 022 byte for byte; SIGNOFF OPEN on mutants and size (held to the 64,000 ceiling), every own check passes

@@ -9,13 +9,14 @@ arrival, frequency and drift of all 48 candidates once per repetition. It is
 one flat block on IHP SG13G2 with a 140 MHz core clock, one
 derotate-and-correlate lane and six SRAM macros.
 
-![Routed layout, flow run 022](runs/022-make-signoff.png)
+![Routed layout, flow run 023](runs/023-clean-build.png)
 
-The design is **not signed off**. Flow run 022 took the frozen RTL through
-`make signoff` to GDS and the whole sign-off run, and ends in SIGNOFF OPEN (28 checks passed, mutants open), which is not a
-sign-off. The mutant check stays at 25 of 30 against a bar of 26. It is
-the only open sign-off check and stands in `signoff/pending` with its
-reason. Setup (+0.115 ns at the slow corner), hold in both modes at every
+The design is **not signed off**. Flow run 023 built the frozen RTL with
+`make signoff` from a clean checkout, through GDS and the whole sign-off
+run, and ends in SIGNOFF OPEN (27 checks passed, mutants and size open),
+which is not a sign-off. The mutant check stays at 25 of 30 against a bar
+of 26, and the netlist holds 64,353 logic cells against the ceiling of
+64,000. Both misses stand in `signoff/pending` with their reasons. Setup (+0.115 ns at the slow corner), hold in both modes at every
 corner, clock-pin slew, DRC on the kit's decks, LVS, IR drop, power,
 antennas, slew and capacitance, gate simulation, coverage, equivalence,
 crossings, placement, macros, grid, routing and the constraint checks all
@@ -27,34 +28,32 @@ phase-generator loop, the clock-path slew against the constraints' limit of
 ## Targets and results
 
 The RTL is frozen at `83f9270`. Unless a row says otherwise, every figure
-comes from flow run 022 (`runs/022-make-signoff.rst`): `make signoff` at
-`02d1922`, with extracted parasitics and propagated clocks. It ran in the
-build folder of run 021, a clean clone of `d174e96` started from an empty
-folder, and kept that run's stages up to detailed routing because their
-inputs had not changed; the ECO and final stages, sign-off, the own checks
-and the views ran at `02d1922`.
+comes from flow run 023, whose record is in `runs/`: `make signoff` at
+`9c0f061` in a clean clone with an empty build folder, with extracted
+parasitics and propagated clocks. Its databases equal those of runs 021 and
+022 byte for byte, so its figures are theirs.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.115 ns (`report_ready` to `u_report.report_data[54]`), TNS 0 | sign-off `slack`, run 022 |
-| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.021 ns in both modes at the fast corner (`u_est.rp_data[28]` to `u_report.report_data[21]`); removal in shift +0.062 ns | sign-off `slack`, run 022 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.115 ns (`report_ready` to `u_report.report_data[54]`), TNS 0 | sign-off `slack`, run 023 |
+| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.021 ns in both modes at the fast corner (`u_est.rp_data[28]` to `u_report.report_data[21]`); removal in shift +0.062 ns | sign-off `slack`, run 023 |
 | update time after a repetition's last beat | at most 25,000 cycles | 15,914 cycles | bench run `workload` |
-| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside | sign-off `size`, runs 018 to 022 (held to the ceiling from this commit on) |
-| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.94% at the start | `flow/settings.tcl`, run 022 |
+| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside | sign-off `size`, run 023 (the same count since run 018) |
+| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.94% at the start | `flow/settings.tcl`, run 023 |
 | pin edges | tone south, reports north, clocks, register port and scan west | held | `scripts/check_floorplan.py`, `make views-check` |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 022 |
-| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.057% on VDD, 0.062% on VSS | sign-off `ir`, run 022 |
-| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0, the only lane: +2.876 ns (`freq_q[16]` to `phase_q[23]`) | `make phase-loop`, run 022 |
-| SRAM clocks ahead of their input registers | about 0.75 ns | 0.725 to 0.863 ns at the slow corner, 12 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, runs 021 and 022 |
-| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 93.6 ps | sign-off `clocks`, run 022 |
-| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.226 ns at the slow corner, none of 17,303 pins over | `make clock-slew`, run 022 |
-| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 022 |
-| antenna ratio | the kit's rules | met (three rounds of repair in the final stage) | sign-off `antenna`, run 022 |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,588 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 022 |
-| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 022 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 022 |
-| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic | sign-off `mutants`, run 022 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 022 |
+| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 023 |
+| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.057% on VDD, 0.062% on VSS | sign-off `ir`, run 023 |
+| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0, the only lane: +2.876 ns (`freq_q[16]` to `phase_q[23]`) | `make phase-loop`, run 023 |
+| SRAM clocks ahead of their input registers | about 0.75 ns | 0.725 to 0.863 ns at the slow corner, 12 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, run 023 |
+| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 93.6 ps | sign-off `clocks`, run 023 |
+| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.226 ns at the slow corner, none of 17,303 pins over | `make clock-slew`, run 023 |
+| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 023 |
+| antenna ratio | the kit's rules | met (three rounds of repair in the final stage) | sign-off `antenna`, run 023 |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,559 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 023 |
+| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 023 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 023 |
+| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic | sign-off `mutants`, run 023 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 023 |
 
 ## Closed and open
 
@@ -73,18 +72,27 @@ antenna repair until no net breaks the rule, and `make views` writes the
 hand-off views. `make signoff` runs every stage, the whole sign-off run
 with its record, every one of the project's own checks and the views, and
 fails if any of them fails. Sign-off's OPEN verdict exits with 0, so the
-target passes while a pending item is still open, as in run 022. The
+target passes while a pending item is still open, as in run 023. From a
+clean checkout it rebuilds the same databases at a fixed thread count (runs
+021 to 023). The
 project's own checks are each seen to fail on a spoiled input. The
 clock-slew check, which failed in run 019 for want of a limit, measures the
 constraints' limit from run 020 on and passes.
 
-Open (the sign-off miss stands in `signoff/pending` with its reason):
+Open (the two sign-off misses stand in `signoff/pending` with their reasons):
 - the mutant check at 25 of 30 since the timing changes of `b9c40cd`
   moved the draw; all five survivors are equivalent at the ports, as
   the design plan (Surviving mutants) explains, so no test can show them.
   Sign-off's proofs leave them undecided, and a trial run of the mutant
   check alone with a patience of 16 in place of 4 left the same five, and
   its proofs stopped at 20 s of processor time at both patiences;
+- the size: sign-off counts 64,353 logic cells, 2.0 times the planned
+  32,000 and 353 over the ceiling of twice that. The limits give the
+  ceiling as the check's `cells` figure, of which the check would allow
+  1.5 times, so the sign-off configuration sets its size ratio to 1.0 (R15
+  in the design review) and the check fails. The lane's 16 multipliers
+  alone take about 20,000, and a smaller netlist needs an RTL change after
+  the freeze;
 - thin margins: hold +0.021 ns at the fast corner on a report register
   whose clock the ECO stage delayed for setup, and setup +0.115 ns, which
   the ECO stage reaches with useful skew on 22 registers (the gatherer's
@@ -102,12 +110,6 @@ Open (the sign-off miss stands in `signoff/pending` with its reason):
 - one SRAM clock leads its input registers by more than the tree stage's
   window of 0.70 to 0.85 ns (`gen_hist[3]`, 0.863 ns), because the
   neighbouring tree net gives 0.655 ns;
-- the size: sign-off counts 64,353 logic cells, 2.0 times the planned
-  32,000 and 353 over the ceiling of twice that. The check would allow
-  1.5 times the ceiling, so the sign-off configuration sets its size ratio
-  to 1.0 (R15 in the design review), and the check now fails and stands in
-  `signoff/pending`. The lane's 16 multipliers alone take about 20,000, and
-  earlier documents gave the flow's older count of 59,048;
 - the flow and sign-off read the platform's copy of the cell Liberty
   (revision 0.1.3); the kit's own copy is 0.1.4, under which the placed phase
   loop of run 005 read -0.260 ns instead of +0.085 ns;
