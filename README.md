@@ -16,8 +16,9 @@ The design is **not signed off**. Flow run 023 built the frozen RTL with
 run, and ends in SIGNOFF OPEN (27 checks passed, mutants and size open),
 which is not a sign-off. The mutant check stays at 25 of 30 against a bar
 of 26, and the netlist holds 64,353 logic cells against the ceiling of
-64,000. Both misses stand in `signoff/pending` with their reasons. Setup (+0.115 ns at the slow corner), hold in both modes at every
-corner, clock-pin slew, DRC on the kit's decks, LVS, IR drop, power,
+64,000. Both misses stand in `signoff/pending` with their reasons.
+Setup (+0.115 ns at the slow corner), hold in both modes at every corner,
+clock-pin slew, DRC on the kit's decks, LVS, IR drop, power,
 antennas, slew and capacitance, gate simulation, coverage, equivalence,
 crossings, placement, macros, grid, routing and the constraint checks all
 pass. Every one of the project's own checks passes too: scan shift through
