@@ -18,7 +18,7 @@ export PROJECT_DIR := $(CURDIR)
 export FLOW_OUT := $(CURDIR)/$(FLOW)
 export SYNTH_ODB
 
-SYNTH_INPUTS := flow/config.mk constraints/nprach_func.sdc $(VERILOG_FILES)
+SYNTH_INPUTS := flow/config.mk flow/synth_clean.tcl constraints/nprach_func.sdc $(VERILOG_FILES)
 FLOORPLAN_INPUTS := $(SYNTH_ODB) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/settings.tcl flow/views.tcl
 GLOBAL_PLACE_INPUTS := $(FLOW)/2_floorplan.odb flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc
 PLACE_INPUTS := $(FLOW)/3_global_place.odb flow/place.tcl flow/place_report.tcl flow/settings.tcl flow/views.tcl \
@@ -62,12 +62,21 @@ endef
 
 .PHONY: synth floorplan global_place place cts global_route route eco final ci-flow check-floorplan check-floorplan-bad clean
 
+# Yosys maps the RTL, flow/synth_clean.tcl removes the adder nets' dead
+# logic from its netlist, and ORFS then loads the result into 1_synth.odb.
+ORFS_MAKE := nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+  LANES=$(LANES) VERILOG_FILES="$(VERILOG_FILES)"
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/nprach/base
+
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_ODB),\
-	  rm -rf $(ORFS_WORK) && nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
-	    LANES=$(LANES) VERILOG_FILES="$(VERILOG_FILES)" synth && \
-	  cp $(ORFS_WORK)/results/ihp-sg13g2/nprach/base/1_2_yosys.v $(FLOW)/1_synth.v)
+	  rm -rf $(ORFS_WORK) && $(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v && \
+	  mv $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys_mapped.v && \
+	  NETLIST_IN=$(ORFS_RESULTS)/1_2_yosys_mapped.v NETLIST_OUT=$(ORFS_RESULTS)/1_2_yosys.v \
+	    NETLIST_REPORT=$(FLOW)/1_synth_clean.rpt nice yosys -q -c flow/synth_clean.tcl && \
+	  $(ORFS_MAKE) synth && \
+	  cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/1_synth.v)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
