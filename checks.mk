@@ -12,11 +12,11 @@ spef = $(CHECKS)/spef/$(basename $(notdir $(1))).spef
 OWN_STA = PROJECT_DIR=$(CURDIR) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad four-state four-state-bad phase-loop phase-loop-bad \
-  clock-slew clock-slew-bad topmetal2 topmetal2-bad
+  clock-slew clock-slew-bad topmetal2 topmetal2-bad mutant-proofs mutant-proofs-bad
 
-checks: scan-sim four-state phase-loop clock-slew topmetal2
+checks: scan-sim four-state phase-loop clock-slew topmetal2 mutant-proofs
 
-checks-bad: scan-sim-bad four-state-bad phase-loop-bad clock-slew-bad topmetal2-bad
+checks-bad: scan-sim-bad four-state-bad phase-loop-bad clock-slew-bad topmetal2-bad mutant-proofs-bad
 
 # Scan shift
 scan-sim:
@@ -93,3 +93,24 @@ topmetal2-bad:
 	fi
 	grep "shapes on 134/0" $(CHECKS)/topmetal2_bad/topmetal2.log
 	grep "TM2.bR: 5 wide parts, 2 places" $(CHECKS)/topmetal2_bad/topmetal2.log
+
+# Sequencer mutants
+# Sign-off's mutant check stops each of its equivalence proofs at 20 s of
+# processor time, too short for these two survivors (signoff/pending). Each
+# proof here compares the patched sequencer with the RTL at every output.
+MUTANT_PATCHES := seq_hop_raw seq_xf_more
+
+mutant-proofs:
+	for name in $(MUTANT_PATCHES); do \
+	  scripts/mutant_equiv.sh tests/cases/mutants/$$name.patch $(CHECKS)/mutants/$$name || exit 1; \
+	done
+
+# tests/cases/mutants/seq_update_busy_bad.patch keeps update_busy low when an
+# update is queued
+mutant-proofs-bad:
+	mkdir -p $(CHECKS)
+	if scripts/mutant_equiv.sh tests/cases/mutants/seq_update_busy_bad.patch \
+	    $(CHECKS)/mutants_bad > $(CHECKS)/mutants_bad.log 2>&1; then \
+	  echo "mutant-proofs-bad: a mutant that changes update_busy passed"; exit 1; \
+	fi
+	grep "seq_update_busy_bad: Networks are not equivalent" $(CHECKS)/mutants_bad.log

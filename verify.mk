@@ -18,7 +18,7 @@ early: global_place
 	signoff run signoff/nprach.toml --early $(FLOW)/3_global_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # What CI runs on every landing
-test: model-test bench ci-flow check-constraints-bad early
+test: model-test bench mutant-proofs mutant-proofs-bad ci-flow check-constraints-bad early
 
 # The constraint checks of ci-flow must fail on three spoiled copies of the
 # functional constraints: one leaves report_valid unconstrained, one names a
