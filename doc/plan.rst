@@ -895,7 +895,22 @@ The control survivor re-samples ``rep_full`` at every cycle of an update.
 ``rep_full`` only changes with ``rep_done``, which stall 2 keeps out of an
 update, so the snapshot never changes.
 
-Sign-off gives each of its equivalence proofs 20 s of processor time, both
-at the project's patience of 4 and in a trial at 16 (the command lines that
-it writes beside its proof logs), and all five ended undecided. We have no
-test that can catch them, so the check stays open at 25 of 30.
+Sign-off gives each of its equivalence proofs a fixed 20 s of processor
+time, at the project's patience of 4 and in a trial at 16 alike, although its
+help puts the limit at about a minute and says that patience multiplies every
+tool's time-out. All five ended undecided. Run by hand with a limit of 40
+minutes on the proof files of flow run 023, the same proof command finds the
+``hop_raw`` survivor equivalent after 80 s of processor time and ``xf_more``
+after 482 s. It leaves ``read_issued`` and the control survivor undecided
+after 12 and 6 minutes, reaches the 40-minute limit on ``pk_in_cand``, and
+finds the transport stage not equivalent, because the memory's pins are among
+what it compares. We have no test that can catch any of the five, and the
+check stays open at 25 of 30 in the pending list as a fault of the command.
+
+``make mutant-proofs`` stands in for the two proofs that the command cuts
+short. It applies each mutant to a copy of the sequencer as a patch
+(``tests/cases/mutants/``), builds a miter of the two sequencers that starts
+from all zeros with every input free in every cycle, the reset included, and
+proves with ABC's ``dprove`` that no output ever differs. Each proof takes
+about a second. Its spoiled input is a patch that keeps ``update_busy`` low
+when a repetition is queued, which it reports as not equivalent.
