@@ -26,6 +26,26 @@ foreach inst $held {
 }
 global_connect
 
+# Register port, cfg_clk side
+# Besides the port's own pins, the held request registers feed only the
+# untimed crossing to clk, so the placer can pull some of them toward the
+# port's core half in the middle of the die (six of them, up to 1.8 mm east,
+# in flow run 024). The cfg_clk tree then spans the die and the port
+# registers' clocks spread by 0.7 ns. Any cfg_clk register beyond cfg_reach
+# from the west edge goes back to that line, and legal placement follows.
+set reach [ord::microns_to_dbu $cfg_reach]
+set pulled 0
+foreach iterm [[[ord::get_db_block] findNet cfg_clk] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {$x > $reach} {
+    $inst setLocation $reach $y
+    incr pulled
+  }
+}
+puts "global_place: $pulled cfg_clk registers moved back to $cfg_reach um from the west edge"
+
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 
 write_db $out/3_global_place.odb

@@ -17,6 +17,7 @@ set register_strip 100.0
 set place_density 0.62
 set region_density_limit 0.70
 set lane_reach 1200.0
+set cfg_reach 200.0
 
 # Scan
 set core_chains 7

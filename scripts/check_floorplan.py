@@ -166,6 +166,13 @@ for lane, points in sorted(registers.items()):
     distance = abs(x - px) + abs(y - py)
     check(distance <= 2 * reach, f"lane {lane} registers lie {distance / dbu:.0f} um from the correlation memory")
 
+# Register port
+# The cfg_clk registers serve the register port's pins on the west edge.
+cfg_reach = settings["cfg_reach"] * dbu
+far = [name(iterm.getInst()) for iterm in placed.findNet("cfg_clk").getITerms()
+       if iterm.isInputSignal() and box(iterm.getInst())[0] > cfg_reach]
+check(not far, f"{len(far)} cfg_clk registers lie beyond {settings['cfg_reach']:.0f} um of the west edge")
+
 # Pins
 xform = box(macros["u_xform.u_mem.u_sram"])
 if lanes == 1:
