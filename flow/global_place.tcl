@@ -32,19 +32,26 @@ global_connect
 # port's core half in the middle of the die (six of them, up to 1.8 mm east,
 # in flow run 024). The cfg_clk tree then spans the die and the port
 # registers' clocks spread by 0.7 ns. Any cfg_clk register beyond cfg_reach
-# from the west edge goes back to that line, and legal placement follows.
+# from the west edge goes back beside the easternmost of the others, so that
+# legal placement keeps it within reach.
 set reach [ord::microns_to_dbu $cfg_reach]
-set pulled 0
+set near_edge 0
+set far {}
 foreach iterm [[[ord::get_db_block] findNet cfg_clk] getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
+  set x [lindex [$inst getLocation] 0]
   if {$x > $reach} {
-    $inst setLocation $reach $y
-    incr pulled
+    lappend far $inst
+  } elseif {$x > $near_edge} {
+    set near_edge $x
   }
 }
-puts "global_place: $pulled cfg_clk registers moved back to $cfg_reach um from the west edge"
+foreach inst $far {
+  $inst setLocation $near_edge [lindex [$inst getLocation] 1]
+}
+set pulled [llength $far]
+puts "global_place: $pulled cfg_clk registers moved back to [ord::dbu_to_microns $near_edge] um from the west edge"
 
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 
