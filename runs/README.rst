@@ -256,3 +256,13 @@ WNS, TNS and hold are sign-off's own.
      - 0 (router and the kit's decks)
      - 1,878,595
      - ``make signoff`` from a clean checkout; databases equal runs 021 and 022 byte for byte; SIGNOFF OPEN on mutants and size (held to the 64,000 ceiling), every own check passes
+   * - 024
+     - ``f5c38f2``, sign-off at ``8e4992b``, clean clone
+     - GDS and the whole sign-off run
+     - +0.105
+     - 0
+     - +0.026
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,869,015
+     - synthesis drops the logic that only the adders' kept nets held: size passes at 62,888 logic cells; SIGNOFF FAIL on cfg_clk port skew (0.678 ns, six held request registers placed up to 1.8 mm east), mutants open
