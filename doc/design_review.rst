@@ -149,7 +149,7 @@ First review
        configuration sets the size ratio to 1.0 and the check holds the
        netlist to 64,000.
      - sign-off ``size``
-     - fails: 59,050 logic cells against 32,000 (flow run 005); on the frozen RTL sign-off counts 64,353, over the 64,000 ceiling by 353 (flow runs 018 to 022); pending
+     - passes: 62,888 logic cells against the 64,000 ceiling once synthesis removes the logic that only the adders' kept nets held (flow run 024); 64,353 before (flow runs 018 to 023)
 
 Second review
 -------------

@@ -557,10 +557,15 @@ The north row holds H0, H1 and XF (2,353 um of macros), the south row H2, H3
 and CORR (2,165 um), each with 40 um halos and 100 um channels, which leaves
 the east end of the die for the gatherer, the peak detector, the report FIFO
 and the pin openings. With Booth multipliers, sign-off's ``size`` check
-counts 64,353 logic cells in the synthesized netlist of the frozen RTL,
-buffers and ties aside (flow runs 018 to 022). That is twice the planned
-32,000 and 353 cells over the ceiling, so the ``size`` check fails and stands
-in the pending list. A smaller netlist needs an RTL change after the freeze.
+counted 64,353 logic cells in the synthesized netlist of the frozen RTL,
+buffers and ties aside (flow runs 018 to 023), 353 over the ceiling. About
+1,465 of them drove nothing. The prefix adders mark every level's nets
+``(* keep *)`` so that ABC keeps their structure, and the keep also held the
+last level's propagate terms, the carries below each rounding point and 26
+partial-product flops whose bits never carry. Synthesis now drops the keep
+once ABC has mapped the netlist and removes whatever has no load
+(``flow/synth_clean.tcl``), and the check counts 62,888 logic cells (flow run
+024), twice the planned 32,000 but within the ceiling.
 
 Unreachable limits
 ~~~~~~~~~~~~~~~~~~
@@ -640,7 +645,15 @@ registers by eight at most, which is the Liberty fanout limit, with
 for its 38 registers, about 45,000 um2 in the gatherer, which left no room
 there for later repair (flow run 019 measures the effect). Buffers ahead
 of the early taps and gates then bring every group's mean arrival to within
-0.05 ns of the latest. ``cfg_clk`` gets its own small tree.
+0.05 ns of the latest. ``cfg_clk`` gets its own small tree at the west
+edge. Its held request registers load only the port's pins and the untimed
+crossing to ``clk``, so global placement may pull some of them toward the
+port's core half in the middle of the die. In flow run 024 six of them went
+up to 1.8 mm east, the tree spread over the die and the port registers'
+clocks by 0.68 ns, over the 0.6 ns that sign-off allows. Any ``cfg_clk``
+register more than 200 um from the west edge is therefore moved back beside
+the others after global placement, and the floorplan check fails on one
+that is not.
 
 Each SRAM clock is then hung on the tree net that leads the mean arrival at
 the SRAM's input registers by 0.70 to 0.85 ns at the slow corner. The tap
