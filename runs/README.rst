@@ -261,8 +261,18 @@ WNS, TNS and hold are sign-off's own.
      - GDS and the whole sign-off run
      - +0.105
      - 0
-     - +0.026
+     - +0.006 (removal in shift; hold +0.026)
      - 0
      - 0 (router and the kit's decks)
      - 1,869,015
      - synthesis drops the logic that only the adders' kept nets held: size passes at 62,888 logic cells; SIGNOFF FAIL on cfg_clk port skew (0.678 ns, six held request registers placed up to 1.8 mm east), mutants open
+   * - 025
+     - ``e7064bf``, from global placement at ``f70df47``, clean clone
+     - GDS and the whole sign-off run
+     - +0.090
+     - 0
+     - +0.009 (removal in shift; hold +0.042)
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,868,188
+     - cfg_clk registers held within 200 um of the west edge: port skew 0.009 ns; SIGNOFF OPEN on mutants alone (a fault of the command), every own check passes
