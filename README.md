@@ -9,108 +9,111 @@ arrival, frequency and drift of all 48 candidates once per repetition. It is
 one flat block on IHP SG13G2 with a 140 MHz core clock, one
 derotate-and-correlate lane and six SRAM macros.
 
-![Routed layout, flow run 023](runs/023-clean-build.png)
+![Routed layout, flow run 025](runs/025-cfg-placement.png)
 
-The design is **not signed off**. Flow run 023 built the frozen RTL with
+The design is **not signed off**. Flow run 025 built the frozen RTL with
 `make signoff` from a clean checkout, through GDS and the whole sign-off
-run, and ends in SIGNOFF OPEN (27 checks passed, mutants and size open),
-which is not a sign-off. The mutant check stays at 25 of 30 against a bar
-of 26, and the netlist holds 64,353 logic cells against the ceiling of
-64,000. Both misses stand in `signoff/pending` with their reasons.
-Setup (+0.115 ns at the slow corner), hold in both modes at every corner,
-clock-pin slew, DRC on the kit's decks, LVS, IR drop, power,
-antennas, slew and capacitance, gate simulation, coverage, equivalence,
-crossings, placement, macros, grid, routing and the constraint checks all
-pass. Every one of the project's own checks passes too: scan shift through
-all eight chains, the four-state reset simulation, the routed
-phase-generator loop, the clock-path slew against the constraints' limit of
-0.3 ns at every corner in both modes, and TopMetal2.
+run, and ends in SIGNOFF OPEN: 27 checks passed and the mutant check is
+open, which is not a sign-off. The mutant check catches 25 of 30 against a
+bar of 26. Its five survivors change nothing at the ports, and the command
+stops each of its equivalence proofs at a fixed 20 s of processor time,
+which is too short for two of them. The miss stands in `signoff/pending` as
+a fault of the command, and `make mutant-proofs` proves those two
+equivalent in its place. Setup (+0.090 ns at the slow corner), hold and
+removal in both modes at every corner, clock-pin slew and port skew, size
+(62,888 logic cells against the ceiling of 64,000), DRC on the kit's decks,
+LVS, IR drop, power, antennas, slew and capacitance, gate simulation,
+coverage, equivalence, crossings, placement, macros, grid, routing and the
+constraint checks all pass. Every one of the project's own checks passes
+too: scan shift through all eight chains, the four-state reset simulation,
+the routed phase-generator loop, the clock-path slew against the
+constraints' limit of 0.3 ns at every corner in both modes, TopMetal2 and
+the mutant proofs.
 
 ## Targets and results
 
 The RTL is frozen at `83f9270`. Unless a row says otherwise, every figure
-comes from flow run 023, whose record is in `runs/`: `make signoff` at
-`9c0f061` in a clean clone with an empty build folder, with extracted
-parasitics and propagated clocks. Its databases equal those of runs 021 and
-022 byte for byte, so its figures are theirs.
+comes from flow run 025, whose record is in `runs/`: `make signoff` in a
+clean clone of `e7064bf` with an empty build folder, continued from global
+placement at `f70df47`, with extracted parasitics and propagated clocks.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.115 ns (`report_ready` to `u_report.report_data[54]`), TNS 0 | sign-off `slack`, run 023 |
-| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.021 ns in both modes at the fast corner (`u_est.rp_data[28]` to `u_report.report_data[21]`); removal in shift +0.062 ns | sign-off `slack`, run 023 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.090 ns (`u_cfg_port.reg_addr[7]` to `u_regs.cfg_freq_init[1]`), TNS 0 | sign-off `slack`, run 025 |
+| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.042 ns in the functional mode, +0.018 ns in shift; removal in shift +0.009 ns (`rst_n` to the core reset synchronizer) | sign-off `slack`, run 025 |
 | update time after a repetition's last beat | at most 25,000 cycles | 15,914 cycles | bench run `workload` |
-| size | 32,000 logic cells planned, ceiling 64,000 | **over the ceiling**: 64,353 logic cells by sign-off's count, buffers and ties aside | sign-off `size`, run 023 (the same count since run 018) |
-| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.94% at the start | `flow/settings.tcl`, run 023 |
+| size | 32,000 logic cells planned, ceiling 64,000 | 62,888 logic cells by sign-off's count, buffers and ties aside | sign-off `size`, runs 024 and 025 |
+| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.54% at the start | `flow/settings.tcl`, run 025 |
 | pin edges | tone south, reports north, clocks, register port and scan west | held | `scripts/check_floorplan.py`, `make views-check` |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 023 |
-| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.057% on VDD, 0.062% on VSS | sign-off `ir`, run 023 |
-| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0, the only lane: +2.876 ns (`freq_q[16]` to `phase_q[23]`) | `make phase-loop`, run 023 |
-| SRAM clocks ahead of their input registers | about 0.75 ns | 0.725 to 0.863 ns at the slow corner, 12 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, run 023 |
-| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 93.6 ps | sign-off `clocks`, run 023 |
-| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.226 ns at the slow corner, none of 17,303 pins over | `make clock-slew`, run 023 |
-| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 023 |
-| antenna ratio | the kit's rules | met (three rounds of repair in the final stage) | sign-off `antenna`, run 023 |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,559 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 023 |
-| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 023 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 023 |
-| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic | sign-off `mutants`, run 023 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 023 |
+| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 025 |
+| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.068% on VDD, 0.058% on VSS | sign-off `ir`, run 025 |
+| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0, the only lane: +2.668 ns (`freq_q[0]` to `phase_q[17]`) | `make phase-loop`, run 025 |
+| SRAM clocks ahead of their input registers | about 0.75 ns | 0.736 to 0.843 ns at the slow corner, 11 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, run 025 |
+| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 95.0 ps | sign-off `clocks`, run 025 |
+| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.238 ns at the slow corner, none of 17,322 pins over | `make clock-slew`, run 025 |
+| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 025 |
+| antenna ratio | the kit's rules | met (two rounds of repair in the final stage) | sign-off `antenna`, run 025 |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,521 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 025 |
+| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 025 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 025 |
+| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic; two survivors proved equivalent by `make mutant-proofs` | sign-off `mutants`, run 025 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 025 |
 
 ## Closed and open
 
 Closed: the specification (the design plan and the interface document), the
 review table (design review), the bit-exact model with its cases, the full
 RTL at one lane, frozen at `83f9270` with its outline, and the testbench.
-The flow runs from synthesis to GDS as the project's own stages: the SRAM
-capture registers are held at their pins, the clock tree is the plan's trunk
-with a tap for each region and `buf_8` leaves, built to the constraints'
-clock-path transition limit at the slow corner, scan shift gets its own hold
-and removal repair, an ECO stage repairs the routed design on extracted
-parasitics that match sign-off's (a full round, then patch rounds that
-delay failing registers' clocks, take registers off detoured clock leaves
-and repair hold, routing only the changed nets), the final stage repeats
-antenna repair until no net breaks the rule, and `make views` writes the
-hand-off views. `make signoff` runs every stage, the whole sign-off run
-with its record, every one of the project's own checks and the views, and
-fails if any of them fails. Sign-off's OPEN verdict exits with 0, so the
-target passes while a pending item is still open, as in run 023. From a
-clean checkout it rebuilds the same databases at a fixed thread count (runs
-021 to 023). The
-project's own checks are each seen to fail on a spoiled input. The
-clock-slew check, which failed in run 019 for want of a limit, measures the
-constraints' limit from run 020 on and passes.
+The flow runs from synthesis to GDS as the project's own stages. Synthesis
+removes the logic that only the adders' kept nets held once ABC has mapped
+them, which brought the netlist under the size ceiling (run 024). The
+register port's `cfg_clk` registers are held at the west edge after global
+placement, which brought their port skew from 0.678 to 0.009 ns (run 025).
+The SRAM capture registers are held at their pins, the clock tree is the
+plan's trunk with a tap for each region and `buf_8` leaves, built to the
+constraints' clock-path transition limit at the slow corner, and every SRAM
+clock now leads its input registers within the tree stage's window. Scan
+shift gets its own hold and removal repair, an ECO stage repairs the routed
+design on extracted parasitics that match sign-off's (a full round, then
+patch rounds that delay failing registers' clocks, take registers off
+detoured clock leaves and repair hold, routing only the changed nets), the
+final stage repeats antenna repair until no net breaks the rule, and
+`make views` writes the hand-off views. `make signoff` runs every stage,
+the whole sign-off run with its record, every one of the project's own
+checks and the views, and fails if any of them fails. Sign-off's OPEN
+verdict exits with 0, so the target passes while a pending item is still
+open, as in run 025. At a fixed thread count it rebuilt the same databases
+from clean checkouts (runs 021 to 023). The project's own checks are each
+seen to fail on a spoiled input.
 
-Open (the two sign-off misses stand in `signoff/pending` with their reasons):
-- the mutant check at 25 of 30 since the timing changes of `b9c40cd`
-  moved the draw; all five survivors are equivalent at the ports, as
-  the design plan (Surviving mutants) explains, so no test can show them.
-  Sign-off's proofs leave them undecided, and a trial run of the mutant
-  check alone with a patience of 16 in place of 4 left the same five, and
-  its proofs stopped at 20 s of processor time at both patiences;
-- the size: sign-off counts 64,353 logic cells, 2.0 times the planned
-  32,000 and 353 over the ceiling of twice that. The limits give the
-  ceiling as the check's `cells` figure, of which the check would allow
-  1.5 times, so the sign-off configuration sets its size ratio to 1.0 (R15
-  in the design review) and the check fails. The lane's 16 multipliers
-  alone take about 20,000, and a smaller netlist needs an RTL change after
-  the freeze;
-- thin margins: hold +0.021 ns at the fast corner on a report register
-  whose clock the ECO stage delayed for setup, and setup +0.115 ns, which
-  the ECO stage reaches with useful skew on 22 registers (the gatherer's
-  accumulator and the report input's); the ECO stage times only the
-  functional constraints, and the gatherer's rows are still full after the
-  clock tree, so late repairs there land far from where they were meant;
+Open:
+- the mutant check, at 25 of 30 since the timing changes of `b9c40cd` moved
+  the draw, stands in `signoff/pending` as a fault of the command. All five
+  survivors are equivalent at the ports, as the design plan (Surviving
+  mutants) explains, so no test can show them. Sign-off stops each proof at
+  a fixed 20 s of processor time at any patience, though its help speaks of
+  about a minute and of patience scaling every time-out. Its own proof,
+  given 40 minutes on run 023's files, decides `hop_raw` after 80 s and
+  `xf_more` after 482 s, which would replace both; what the draw would put
+  in their place is not known. `make mutant-proofs` proves those two
+  equivalent at the sequencer's outputs. The other three stay undecided;
+- thin margins: removal in shift +0.009 ns and shift hold +0.018 ns at the
+  fast corner, which only the tree stage repairs, since the ECO stage times
+  only the functional constraints; setup +0.090 ns, which the ECO stage
+  reaches with useful skew on 23 registers; the gatherer's rows are still
+  full after the clock tree, so late repairs there land far from where they
+  were meant;
 - the final stage's own timing report reads the constraints before the
   parasitics, does not scale the capacitance and extracts without the cut
   resistances that the ECO stage sets, so its figures are not sign-off's
-  (+0.245 ns there against +0.115 ns);
+  (+0.460 ns there against +0.090 ns);
 - the clock-path limit of 0.3 ns was set after trials on run 019's
   placement, against the worst pins that the tree stage leaves; neither the
   tree stage nor the ECO stage repairs a tree pin that goes over it, so a
   later layout can miss it, which `make signoff` would then report;
-- one SRAM clock leads its input registers by more than the tree stage's
-  window of 0.70 to 0.85 ns (`gen_hist[3]`, 0.863 ns), because the
-  neighbouring tree net gives 0.655 ns;
+- run 025 was continued from global placement in the folder of its first
+  attempt, and no clean rebuild of `f70df47` from an empty folder has been
+  run yet;
 - the flow and sign-off read the platform's copy of the cell Liberty
   (revision 0.1.3); the kit's own copy is 0.1.4, under which the placed phase
   loop of run 005 read -0.260 ns instead of +0.085 ns;
@@ -122,11 +125,11 @@ Open (the two sign-off misses stand in `signoff/pending` with their reasons):
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and
-Python 3 with pytest.
+Python 3 with pytest, and `patch`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, sign-off of the sources, bench, mutants and coverage, the flow through global placement with its constraint and floorplan checks, and the early sign-off |
+| `make test` | the test command: model tests, sign-off of the sources, bench, mutants and coverage, the sequencer mutant proofs, the flow through global placement with its constraint and floorplan checks, and the early sign-off |
 | `make model-test` | the model's own tests (`python3 -m pytest model -q`) |
 | `python3 model/gen_cases.py` | writes the test cases in `tests/cases/` |
 | `make bench` | `signoff run` on lock, design, bench, mutants and coverage |
@@ -134,7 +137,8 @@ Python 3 with pytest.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make cts`, `make global_route`, `make route`, `make eco`, `make final` | clock tree with shift-mode repair, global and detailed routing, the ECO stage on extracted parasitics (`ECO_ROUNDS`, four by default), and the final database, netlists and GDS |
 | `make signoff` | every stage to the GDS, the whole `signoff run --record`, the project's own checks and the hand-off views; it fails if any of them fails |
-| `make checks` | the project's own checks: scan shift, four-state reset, phase-loop slack, clock-path slew and TopMetal2 |
+| `make checks` | the project's own checks: scan shift, four-state reset, phase-loop slack, clock-path slew, TopMetal2 and the sequencer mutant proofs |
+| `make mutant-proofs` | proves that the two sequencer mutants which sign-off's proofs stop short on change no output (`tests/cases/mutants/`) |
 | `make checks-bad` | each of those checks on its spoiled input, passing only when the check fails there |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists, SPEF and both modes' SDC |
 | `make views-check` | reads the LEF and the slow Liberty back and checks every port and its edge |
