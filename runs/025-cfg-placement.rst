@@ -200,6 +200,17 @@ TopMetal2, and both sequencer mutants prove equivalent. ``views-check``
 found all 213 ports on their edges. ``make signoff`` ended with 0 after
 8,469 s from global placement.
 
+``make -k checks-bad`` on the same build then saw each own check fail on
+its spoiled input: the scan shift with 133 and 113 wrong bits on the two
+spoiled chains, the four-state simulation with 1,737 of 1,749 samples
+unknown, the phase-generator loop at -4.272 ns, the clock-slew check with
+16,586 pins over a 20 ps limit at the slow corner, the TopMetal2 check on
+eight drawn shapes, and the mutant proof on the ``update_busy`` patch
+(not equivalent). ``make check-floorplan-bad`` found six faults on its
+spoiled database, among them the held request register moved 1.8 mm east::
+
+  FAIL  1 cfg_clk registers lie beyond 200 um of the west edge
+
 .. list-table:: Stage times, 8 threads (s)
    :header-rows: 1
 
