@@ -19,7 +19,7 @@ bar of 26. Its five survivors change nothing at the ports, and the command
 stops each of its equivalence proofs at a fixed 20 s of processor time,
 which is too short for two of them. The miss stands in `signoff/pending` as
 a fault of the command, and `make mutant-proofs` proves those two
-equivalent in its place. Setup (+0.090 ns at the slow corner), hold and
+equivalent in sign-off's place. Setup (+0.090 ns at the slow corner), hold and
 removal in both modes at every corner, clock-pin slew and port skew, size
 (62,888 logic cells against the ceiling of 64,000), DRC on the kit's decks,
 LVS, IR drop, power, antennas, slew and capacitance, gate simulation,
