@@ -29,9 +29,9 @@ GLOBAL_ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/global_route.tcl flow/corners.tcl 
   constraints/nprach_func.sdc
 ROUTE_INPUTS := $(FLOW)/5_1_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc
-ECO_INPUTS := $(FLOW)/5_2_route.odb flow/eco.tcl flow/eco_patch.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
-  constraints/nprach_func.sdc
-FINAL_INPUTS := $(FLOW)/5_3_eco.odb flow/final.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
+ECO_INPUTS := $(FLOW)/5_2_route.odb flow/eco.tcl flow/eco_patch.tcl flow/eco_round.tcl flow/eco_shift.tcl flow/parasitics.tcl \
+  flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc
+FINAL_INPUTS := $(FLOW)/5_3_eco.odb flow/final.tcl flow/parasitics.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
   constraints/nprach_func.sdc
 
 # GDS from the final DEF, with the kit's layer map and every cell's and
@@ -99,7 +99,7 @@ route: global_route
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW)/5_2_route.odb,$(OPENROAD) flow/route.tcl)
 
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(FLOW)/5_3_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(ECO_INPUTS),$(FLOW)/5_3_eco.odb,$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_shift.tcl)
 
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(FLOW)/6_final.gds,\

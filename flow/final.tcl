@@ -3,12 +3,12 @@
 source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/views.tcl
 source $::env(PROJECT_DIR)/flow/corners.tcl
+source $::env(PROJECT_DIR)/flow/parasitics.tcl
 set out $::env(FLOW_OUT)
 
 read_corners
 read_db $out/5_3_eco.odb
 set ::clock_tree_built 1
-read_constraints
 
 # Antennas after routing
 # Detailed routing leaves some long nets over the antenna ratio. The fill
@@ -38,10 +38,13 @@ write_verilog -remove_cells $fill_cells $out/6_final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/6_final.pg.v
 
 # Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
-read_spef $out/6_final.spef
+# Extraction runs in a session of its own with sign-off's cut resistances
+# and capacitance scale, as in the ECO stage. In this session, without
+# them, run 025 read +0.460 ns of setup slack where sign-off read +0.090 ns.
+# The constraints are read only then, since the port budgets follow the
+# mean clock arrival.
+read_extracted $out/6_final.odb $out/6_final.spef
+read_constraints
 
 set timing $out/6_final.timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $timing
