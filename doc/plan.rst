@@ -794,6 +794,23 @@ one patch round with nine skew buffers and one register moved off a tree
 net reached +0.057 ns with hold at +0.045 ns, and the third round found
 nothing to mend.
 
+The rounds above time the functional mode alone, and the tree stage repairs
+shift mode on placement estimates only. On run 025's routed database
+sign-off read +0.009 ns of removal from ``rst_n`` to the core reset
+synchronizer and +0.018 ns of hold from ``scan_in[1]`` at the fast corner
+in shift. The ECO stage therefore ends with a shift step
+(``flow/eco_shift.tcl``), which reads the shift constraints on the extracted
+database and, where hold or removal is under 0.05 ns, adds delay cells and
+routes only the changed nets, as a patch round does. Tried on run 025's ECO
+database (run 026), it added 12 cells and changed 24 nets, which took the
+``rst_n`` removal from +0.011 to +0.250 ns and the worst shift hold to
++0.050 ns, both at the fast corner.
+
+The final stage times the routed design on the same extraction. Extracted
+in its own session without the cut resistances and the capacitance scale,
+it read +0.460 ns of setup on run 025 where sign-off read +0.090 ns. With
+them it read +0.090 ns on the shift-repaired database of run 026.
+
 RTL freeze
 ----------
 

@@ -276,3 +276,13 @@ WNS, TNS and hold are sign-off's own.
      - 0 (router and the kit's decks)
      - 1,868,188
      - cfg_clk registers held within 200 um of the west edge: port skew 0.009 ns; SIGNOFF OPEN on mutants alone (a fault of the command), every own check passes
+   * - 026
+     - ``074dc05``, on run 025's ECO database
+     - ECO shift step and final stage (trial)
+     - +0.090 (final stage)
+     - 0
+     - +0.050 (shift, final stage and ECO stage)
+     - not run
+     - 0 (router)
+     - 1,868,389
+     - shift hold and removal repaired on extracted parasitics: ``rst_n`` removal +0.011 to +0.250 ns at the fast corner; the final stage's setup now matches sign-off's extraction; sign-off not run
