@@ -281,8 +281,8 @@ WNS, TNS and hold are sign-off's own.
      - ECO shift step and final stage (trial)
      - +0.090 (final stage)
      - 0
-     - +0.050 (shift, final stage and ECO stage)
-     - not run
+     - +0.050 (functional at the final stage, shift at the ECO stage)
+     - 0 (incremental, 23 nets)
      - 0 (router)
      - 1,868,389
      - shift hold and removal repaired on extracted parasitics: ``rst_n`` removal +0.011 to +0.250 ns at the fast corner; the final stage's setup now matches sign-off's extraction; sign-off not run
