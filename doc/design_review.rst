@@ -117,7 +117,7 @@ First review
      - medium
      - SRAM clocks are built about 0.75 ns ahead of their drivers.
      - sign-off hold at both corners after the clock tree
-     - passes: clocks 0.736 to 0.843 ns ahead at the slow corner, within the tree stage's window of 0.70 to 0.85 ns, 11 hold cells at the pin rows (flow runs 024 and 025; 0.725 to 0.863 ns in runs 021 to 023); after the ECO stage hold is met everywhere, worst +0.042 ns at the fast corner in the functional mode and +0.018 ns in shift (flow run 025)
+     - passes: clocks 0.736 to 0.843 ns ahead at the slow corner, within the tree stage's window of 0.70 to 0.85 ns, 11 hold cells at the pin rows (flow runs 024 to 027; 0.725 to 0.863 ns in runs 021 to 023); after the ECO stage hold is met everywhere, worst +0.050 ns at the fast corner in both modes (flow run 027)
    * - R12
      - Shared units sit off-centre, so with two lanes only the far lane would
        get an extra stage under the 1.2 mm rule.
@@ -140,7 +140,7 @@ First review
      - Parallel-prefix adders, the load merged into the select, the loop's
        registers placed together.
      - placed and routed slack per lane
-     - passes: routed +2.668 ns at the slow corner on the frozen RTL (flow run 025; +2.876 ns in runs 022 and 023)
+     - passes: routed +2.668 ns at the slow corner on the frozen RTL (flow runs 025 and 027; +2.876 ns in runs 022 and 023)
    * - R15
      - Sign-off lets the netlist hold 1.5 times ``cells``, so 64,000 admits
        96,000 logic cells.

@@ -661,7 +661,7 @@ moves one net at a time along the chain above the register nearest the
 SRAM's clock pin. Where the window falls between two neighbouring nets, it
 stays on the one nearer 0.775 ns. Legalization then moves the SRAM buffers
 by enough to shift a lead by up to 0.2 ns, so the taps are set once more
-after it. In flow run 025 the six leads were 0.736 to 0.843 ns, with 11
+after it. In flow runs 025 and 027 the six leads were 0.736 to 0.843 ns, with 11
 hold cells at the SRAM pin rows (0.725 to 0.863 ns and 12 cells in run
 021, 54 cells in run 020 with leads of 0.567 to 0.757 ns). The tree stage also gives every gate enable that comes from over 100 um away a
 ``buf_8`` at its driver, because timing repair does not work on the path into
@@ -684,7 +684,7 @@ tree inside these limits:
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 
-In flow run 025 the worst clock-path pin read 0.238 ns at the slow corner
+In flow runs 025 and 027 the worst clock-path pin read 0.238 ns at the slow corner
 (0.226 ns in runs 022 to 024, 0.208 ns in run 020), at the input of a
 gatherer gate's tree buffer.
 
@@ -810,6 +810,11 @@ The final stage times the routed design on the same extraction. Extracted
 in its own session without the cut resistances and the capacitance scale,
 it read +0.460 ns of setup on run 025 where sign-off read +0.090 ns. With
 them it read +0.090 ns on the shift-repaired database of run 026.
+
+Run 027 rebuilt the design from an empty folder with both changes. Its
+databases up to detailed routing equal run 025's, and sign-off reads
++0.090 ns of setup, +0.050 ns of hold at the fast corner in both modes and
++0.066 ns of removal in shift.
 
 RTL freeze
 ----------

@@ -286,3 +286,13 @@ WNS, TNS and hold are sign-off's own.
      - 0 (router)
      - 1,868,389
      - shift hold and removal repaired on extracted parasitics: ``rst_n`` removal +0.011 to +0.250 ns at the fast corner; the final stage's setup now matches sign-off's extraction; sign-off not run
+   * - 027
+     - ``074dc05``, clean clone and empty build folder
+     - GDS and the whole sign-off run
+     - +0.090
+     - 0
+     - +0.050 (both modes; removal in shift +0.066)
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,868,389
+     - ``make signoff`` from an empty folder; databases to routing equal run 025's byte for byte; the ECO stage's shift step lifts shift hold and removal; SIGNOFF OPEN on mutants alone (a fault of the command), every own check passes

@@ -9,18 +9,18 @@ arrival, frequency and drift of all 48 candidates once per repetition. It is
 one flat block on IHP SG13G2 with a 140 MHz core clock, one
 derotate-and-correlate lane and six SRAM macros.
 
-![Routed layout, flow run 025](runs/025-cfg-placement.png)
+![Routed layout, flow run 027](runs/027-make-signoff.png)
 
-The design is **not signed off**. Flow run 025 built the frozen RTL with
-`make signoff` from a clean checkout, through GDS and the whole sign-off
-run, and ends in SIGNOFF OPEN: 27 checks passed and the mutant check is
+The design is **not signed off**. Flow run 027 built the frozen RTL with
+`make signoff` from a clean checkout and an empty build folder, through GDS
+and the whole sign-off run, and ends in SIGNOFF OPEN: 27 checks passed and the mutant check is
 open, which is not a sign-off. The mutant check catches 25 of 30 against a
 bar of 26. Its five survivors change nothing at the ports, and the command
 stops each of its equivalence proofs at a fixed 20 s of processor time,
 which is too short for two of them. The miss stands in `signoff/pending` as
 a fault of the command, and `make mutant-proofs` proves those two
-equivalent in sign-off's place. Setup (+0.090 ns at the slow corner), hold and
-removal in both modes at every corner, clock-pin slew and port skew, size
+equivalent in sign-off's place. Setup (+0.090 ns at the slow corner), hold
+(+0.050 ns at the fast corner) and removal in both modes at every corner, clock-pin slew and port skew, size
 (62,888 logic cells against the ceiling of 64,000), DRC on the kit's decks,
 LVS, IR drop, power, antennas, slew and capacitance, gate simulation,
 coverage, equivalence, crossings, placement, macros, grid, routing and the
@@ -33,31 +33,32 @@ the mutant proofs.
 ## Targets and results
 
 The RTL is frozen at `83f9270`. Unless a row says otherwise, every figure
-comes from flow run 025, whose record is in `runs/`: `make signoff` in a
-clean clone of `e7064bf` with an empty build folder, continued from global
-placement at `f70df47`, with extracted parasitics and propagated clocks.
+comes from flow run 027, whose record is in `runs/`: `make signoff` in a
+clean clone of `074dc05` with an empty build folder, with extracted
+parasitics and propagated clocks. The commits after it change only
+documents and run records.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.090 ns (`u_cfg_port.reg_addr[7]` to `u_regs.cfg_freq_init[1]`), TNS 0 | sign-off `slack`, run 025 |
-| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.042 ns in the functional mode, +0.018 ns in shift; removal in shift +0.009 ns (`rst_n` to the core reset synchronizer) | sign-off `slack`, run 025 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup uncertainty | 7.14 ns | met: worst +0.090 ns (`u_cfg_port.reg_addr[7]` to `u_regs.cfg_freq_init[1]`), TNS 0 | sign-off `slack`, run 027 |
+| hold at the fast corner, 50 ps uncertainty | met | met: worst +0.050 ns in both modes (a gatherer chain link); removal +0.066 ns in shift (`cfg_rst_n` to the port reset synchronizer) | sign-off `slack`, run 027 |
 | update time after a repetition's last beat | at most 25,000 cycles | 15,914 cycles | bench run `workload` |
 | size | 32,000 logic cells planned, ceiling 64,000 | 62,888 logic cells by sign-off's count, buffers and ties aside | sign-off `size`, runs 024 and 025 |
-| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.54% at the start | `flow/settings.tcl`, run 025 |
+| outline, frozen at RTL freeze | 4:1, 53% starting utilization | die 3528.00 x 880.74 um (`die_area_um2` 3,107,251), core 3512.64 x 865.62 um, 52.54% at the start | `flow/settings.tcl`, run 027 |
 | pin edges | tone south, reports north, clocks, register port and scan west | held | `scripts/check_floorplan.py`, `make views-check` |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 025 |
-| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.068% on VDD, 0.058% on VSS | sign-off `ir`, run 025 |
-| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0, the only lane: +2.668 ns (`freq_q[0]` to `phase_q[17]`) | `make phase-loop`, run 025 |
-| SRAM clocks ahead of their input registers | about 0.75 ns | 0.736 to 0.843 ns at the slow corner, 11 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, run 025 |
-| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 95.0 ps | sign-off `clocks`, run 025 |
-| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.238 ns at the slow corner, none of 17,322 pins over | `make clock-slew`, run 025 |
-| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 025 |
-| antenna ratio | the kit's rules | met (two rounds of repair in the final stage) | sign-off `antenna`, run 025 |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,521 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 025 |
-| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 025 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 025 |
-| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic; two survivors proved equivalent by `make mutant-proofs` | sign-off `mutants`, run 025 |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 025 |
+| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | sign-off `routing`; no shape on TopMetal2 (`make topmetal2`), run 027 |
+| static IR drop | 3% per rail, fed at the chip-grid crossings | 0.068% on VDD, 0.058% on VSS | sign-off `ir`, run 027 |
+| phase-generator loop slack, per lane | reported from the routed database, slow corner | lane 0, the only lane: +2.668 ns (`freq_q[0]` to `phase_q[17]`) | `make phase-loop`, run 027 |
+| SRAM clocks ahead of their input registers | about 0.75 ns | 0.736 to 0.843 ns at the slow corner, 11 hold cells at the SRAM pin rows | `4_cts.clock.rpt`, run 027 |
+| clock-pin slew | 150 ps at the typical corner | met: worst register clock pin 95.0 ps | sign-off `clocks`, run 027 |
+| clock-path transition (the constraints' own limit) | 0.3 ns at every clock-path pin, every corner and mode | met: worst 0.238 ns at the slow corner, none of 17,322 pins over | `make clock-slew`, run 027 |
+| slew and capacitance | Liberty limits and the constraints' clock-path limit | met at every corner in both modes | sign-off `electrical`, run 027 |
+| antenna ratio | the kit's rules | met (two rounds of repair in the final stage) | sign-off `antenna`, run 027 |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's decks (862 rules, 3,186 s; density not checked by the command, SRAMs checked as black boxes); LVS clean | sign-off `drc`, `lvs`, run 027 |
+| testbench | every run passes | 12 of 12 runs | sign-off `bench`, run 027 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, run 027 |
+| mutants | 26 of 30, 14 of 20 in control logic | **missed**: 25 of 30, 19 of 20 in control logic; two survivors proved equivalent by `make mutant-proofs` | sign-off `mutants`, run 027 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written (Liberty at the typical corner too, each corner in a session of its own); `views-check` finds all 213 ports on their edges | `make views`, run 027 |
 
 ## Closed and open
 
@@ -73,17 +74,21 @@ The SRAM capture registers are held at their pins, the clock tree is the
 plan's trunk with a tap for each region and `buf_8` leaves, built to the
 constraints' clock-path transition limit at the slow corner, and every SRAM
 clock now leads its input registers within the tree stage's window. Scan
-shift gets its own hold and removal repair, an ECO stage repairs the routed
-design on extracted parasitics that match sign-off's (a full round, then
-patch rounds that delay failing registers' clocks, take registers off
-detoured clock leaves and repair hold, routing only the changed nets), the
-final stage repeats antenna repair until no net breaks the rule, and
-`make views` writes the hand-off views. `make signoff` runs every stage,
+shift gets its own hold and removal repair after the tree. An ECO stage
+repairs the routed design on extracted parasitics that match sign-off's (a
+full round, then patch rounds that delay failing registers' clocks, take
+registers off detoured clock leaves and repair hold, routing only the
+changed nets), and ends with a shift-mode hold and removal repair, which
+took the shift margins from +0.009 to +0.050 ns (run 027). The final stage
+repeats antenna repair until no net breaks the rule and times the design on
+the same extraction, so its setup figure is sign-off's, and `make views`
+writes the hand-off views. `make signoff` runs every stage,
 the whole sign-off run with its record, every one of the project's own
 checks and the views, and fails if any of them fails. Sign-off's OPEN
 verdict exits with 0, so the target passes while a pending item is still
-open, as in run 025. At a fixed thread count it rebuilt the same databases
-from clean checkouts (runs 021 to 023). The project's own checks are each
+open, as in run 027. At a fixed thread count it rebuilds the same databases
+from clean checkouts (runs 021 to 023, and run 027 up to detailed routing
+against run 025). The project's own checks are each
 seen to fail on a spoiled input.
 
 Open:
@@ -97,23 +102,14 @@ Open:
   `xf_more` after 482 s, which would replace both; what the draw would put
   in their place is not known. `make mutant-proofs` proves those two
   equivalent at the sequencer's outputs. The other three stay undecided;
-- thin margins: removal in shift +0.009 ns and shift hold +0.018 ns at the
-  fast corner, which only the tree stage repairs, since the ECO stage times
-  only the functional constraints; setup +0.090 ns, which the ECO stage
-  reaches with useful skew on 23 registers; the gatherer's rows are still
-  full after the clock tree, so late repairs there land far from where they
-  were meant;
-- the final stage's own timing report reads the constraints before the
-  parasitics, does not scale the capacitance and extracts without the cut
-  resistances that the ECO stage sets, so its figures are not sign-off's
-  (+0.460 ns there against +0.090 ns);
+- thin setup margin: +0.090 ns, which the ECO stage reaches with useful
+  skew on 23 registers; the gatherer's rows are still full after the clock
+  tree, so late repairs there land far from where they were meant. Hold is
+  held at the ECO stage's margin of 0.05 ns and no more;
 - the clock-path limit of 0.3 ns was set after trials on run 019's
   placement, against the worst pins that the tree stage leaves; neither the
   tree stage nor the ECO stage repairs a tree pin that goes over it, so a
   later layout can miss it, which `make signoff` would then report;
-- run 025 was continued from global placement in the folder of its first
-  attempt, and no clean rebuild of `f70df47` from an empty folder has been
-  run yet;
 - the flow and sign-off read the platform's copy of the cell Liberty
   (revision 0.1.3); the kit's own copy is 0.1.4, under which the placed phase
   loop of run 005 read -0.260 ns instead of +0.085 ns;
@@ -135,7 +131,7 @@ Python 3 with pytest, and `patch`.
 | `make bench` | `signoff run` on lock, design, bench, mutants and coverage |
 | `make place` | synthesis, floorplan, global and detailed placement, each stage redone only when the hash of its inputs changes |
 | `make early` | `signoff run --early` on the globally placed database |
-| `make cts`, `make global_route`, `make route`, `make eco`, `make final` | clock tree with shift-mode repair, global and detailed routing, the ECO stage on extracted parasitics (`ECO_ROUNDS`, four by default), and the final database, netlists and GDS |
+| `make cts`, `make global_route`, `make route`, `make eco`, `make final` | clock tree with shift-mode repair, global and detailed routing, the ECO stage on extracted parasitics (`ECO_ROUNDS` functional rounds, four by default, then the shift step), and the final database, netlists and GDS |
 | `make signoff` | every stage to the GDS, the whole `signoff run --record`, the project's own checks and the hand-off views; it fails if any of them fails |
 | `make checks` | the project's own checks: scan shift, four-state reset, phase-loop slack, clock-path slew, TopMetal2 and the sequencer mutant proofs |
 | `make mutant-proofs` | proves that the two sequencer mutants which sign-off's proofs stop short on change no output (`tests/cases/mutants/`) |
