@@ -110,6 +110,14 @@ TopMetal2, both sequencer mutants prove equivalent, and ``views-check``
 found all 213 ports on their edges. ``make signoff`` ended with 0 after
 8,868 s.
 
+``make -k checks-bad`` and ``make check-floorplan-bad`` then ran on the same
+build, and every own check failed on its spoiled input as it must: two
+chains wrong in the scan shift (133 and 113 bits), an unknown ``cfg_ack``,
+a phase loop with negative slack, 16,586 clock-path pins over a limit of
+0.02 ns, 8 shapes on TopMetal2, a mutant that changes ``update_busy``
+found not equivalent, and six floorplan faults, among them a ``cfg_clk``
+register beyond 200 um of the west edge.
+
 .. list-table:: Stage times, 8 threads
    :header-rows: 1
 
