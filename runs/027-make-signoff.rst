@@ -92,6 +92,22 @@ Sign-off
      - open, as a fault of the command: 25 of 30 (bar 26) and 19 of 20 in
        control logic, the same five survivors
 
+The worst setup path is the register port's write decode, from
+``u_cfg_port.reg_addr[7]``, placed 53 um from the west edge, to a
+configuration register of ``nprach_regs``, placed with the gatherer at
+about 2,250 um. Two placement buffers carry it across, at 570 and 1,214 um::
+
+  3.3288 v u_cfg_port.reg_addr[7]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+  5.6000 ^ place11954/X (sg13g2_buf_2)
+  6.2218 ^ place11953/X (sg13g2_buf_4)
+  9.1918 v u_regs.cfg_freq_init[1]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+  0.0898   slack (MET)
+
+That is about 2.2 mm in one cycle, where the plan gives a path over about
+1.2 mm one more register stage. It has been the worst path since run 025,
+in which the ``cfg_clk`` registers were held at the west edge and the
+port's core-side registers followed them there.
+
 The mutant check alone was also run again in this session with the same
 command version, and gave the same 25 of 30 with the same survivors.
 

@@ -106,6 +106,15 @@ Open:
   skew on 23 registers; the gatherer's rows are still full after the clock
   tree, so late repairs there land far from where they were meant. Hold is
   held at the ECO stage's margin of 0.05 ns and no more;
+- the design's worst path (run 027) is the register port's write decode,
+  from `u_cfg_port.reg_addr[7]` at about 50 um from the west edge to
+  `u_regs.cfg_freq_init[1]`, whose configuration registers are placed with
+  the gatherer at 2,230 to 2,460 um. It runs about 2.2 mm in one cycle,
+  where the plan gives a path over about 1.2 mm one more register stage.
+  Since the `cfg_clk` registers are held at the west edge (run 025), the
+  port's core-side registers are placed beside them. A register stage on
+  the write side of `nprach_regs`, or a placement rule for these registers,
+  is the fix, and neither has been made;
 - the clock-path limit of 0.3 ns was set after trials on run 019's
   placement, against the worst pins that the tree stage leaves; neither the
   tree stage nor the ECO stage repairs a tree pin that goes over it, so a
