@@ -111,8 +111,8 @@ Open:
   `u_regs.cfg_freq_init[1]`, whose configuration registers are placed with
   the gatherer at 2,230 to 2,460 um. It runs about 2.2 mm in one cycle,
   where the plan gives a path over about 1.2 mm one more register stage.
-  Since the `cfg_clk` registers are held at the west edge (run 025), the
-  port's core-side registers are placed beside them. A register stage on
+  It was the worst path in runs 024 and 025 as well, with the port's
+  core-side registers at the west edge in both. A register stage on
   the write side of `nprach_regs`, or a placement rule for these registers,
   is the fix, and neither has been made;
 - the clock-path limit of 0.3 ns was set after trials on run 019's
