@@ -104,8 +104,8 @@ about 2,250 um. Two placement buffers carry it across, at 570 and 1,214 um::
   0.0898   slack (MET)
 
 That is about 2.2 mm in one cycle, where the plan gives a path over about
-1.2 mm one more register stage. The same path was the worst in runs 024
-(+0.105 ns) and 025 (+0.090 ns), and ``reg_addr[7]`` lay within 2 um of
+1.2 mm one more register stage. The same decode was the worst path in runs 024
+(+0.105 ns, to ``cfg_freq_init[0]``) and 025 (+0.090 ns), and ``reg_addr[7]`` lay within 2 um of
 this place in run 024's placement too, before the ``cfg_clk`` registers
 were held at the west edge, so that change did not bring it there.
 
