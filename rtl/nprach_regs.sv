@@ -37,9 +37,34 @@ module nprach_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4E50_5241;
 
+  // Access stage
+  // The port's core-side registers sit at the west edge and the
+  // configuration registers with their units, about 2.2 mm apart, so the
+  // access is registered here before it is decoded.
+  logic        access_req;
+  logic        access_we;
+  logic [15:0] access_addr;
+  logic [31:0] access_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_req <= 1'b0;
+    end else begin
+      access_req <= reg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
+      access_we <= reg_we;
+      access_addr <= reg_addr;
+      access_wdata <= reg_wdata;
+    end
+  end
+
   logic write;
 
-  assign write = reg_req & reg_we;
+  assign write = access_req & access_we;
 
   // Configuration
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,23 +77,23 @@ module nprach_regs (
       cfg_freq_init <= 24'd0;
       cfg_drift_init <= 24'd0;
     end else if (write) begin
-      case (reg_addr)
+      case (access_addr)
         ADDR_CELL_ID: begin
-          cfg_cell_id <= reg_wdata[8:0];
+          cfg_cell_id <= access_wdata[8:0];
         end
         ADDR_THRESHOLD: begin
-          cfg_threshold <= reg_wdata;
+          cfg_threshold <= access_wdata;
         end
         ADDR_LOOP: begin
-          cfg_freq_shift <= reg_wdata[4:0];
-          cfg_drift_shift <= reg_wdata[12:8];
-          cfg_gap_shift <= reg_wdata[17:16];
+          cfg_freq_shift <= access_wdata[4:0];
+          cfg_drift_shift <= access_wdata[12:8];
+          cfg_gap_shift <= access_wdata[17:16];
         end
         ADDR_FREQ_INIT: begin
-          cfg_freq_init <= reg_wdata[23:0];
+          cfg_freq_init <= access_wdata[23:0];
         end
         ADDR_DRIFT_INIT: begin
-          cfg_drift_init <= reg_wdata[23:0];
+          cfg_drift_init <= access_wdata[23:0];
         end
         default: begin
         end
@@ -85,7 +110,7 @@ module nprach_regs (
   logic [31:0] count_carry;
   logic       clear_error;
 
-  assign clear_error = write & (reg_addr == ADDR_STATUS) & reg_wdata[0];
+  assign clear_error = write & (access_addr == ADDR_STATUS) & access_wdata[0];
 
   // Update counter carries
   // Synthesis built the 32-bit increment as a chain of about 20 gates, which
@@ -124,7 +149,7 @@ module nprach_regs (
   logic [31:0] read_value;
 
   always_comb begin
-    case (reg_addr)
+    case (access_addr)
       ADDR_ID:           read_value = BLOCK_ID;
       ADDR_CELL_ID:      read_value = {23'd0, cfg_cell_id};
       ADDR_THRESHOLD:    read_value = cfg_threshold;
@@ -142,9 +167,9 @@ module nprach_regs (
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
-      reg_ack <= reg_req;
-      if (reg_req) begin
-        reg_rdata <= reg_we ? 32'd0 : read_value;
+      reg_ack <= access_req;
+      if (access_req) begin
+        reg_rdata <= access_we ? 32'd0 : read_value;
       end
     end
   end
