@@ -12,7 +12,7 @@ spef = $(CHECKS)/spef/$(basename $(notdir $(1))).spef
 OWN_STA = PROJECT_DIR=$(CURDIR) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad four-state four-state-bad phase-loop phase-loop-bad \
-  clock-slew clock-slew-bad topmetal2 topmetal2-bad mutant-proofs mutant-proofs-bad
+  clock-slew clock-slew-bad topmetal2 topmetal2-bad mutant-proofs mutant-proofs-bad kit-liberty
 
 checks: scan-sim four-state phase-loop clock-slew topmetal2 mutant-proofs
 
@@ -114,3 +114,11 @@ mutant-proofs-bad:
 	  echo "mutant-proofs-bad: a mutant that changes update_busy passed"; exit 1; \
 	fi
 	grep "seq_update_busy_bad: Networks are not equivalent" $(CHECKS)/mutants_bad.log
+
+# Kit Liberty probe
+# The flow and sign-off read the flow platform's cell Liberty (revision
+# 0.1.3); the kit's own is 0.1.4. This times the final database with both at
+# every corner in both modes on the final stage's extraction. It is a report,
+# not a check: it fails only where a session fails or gives no figures.
+kit-liberty:
+	scripts/kit_liberty.sh $(FLOW) $(CHECKS)/kit_liberty
