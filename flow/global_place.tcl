@@ -53,69 +53,6 @@ foreach inst $far {
 set pulled [llength $far]
 puts "global_place: $pulled cfg_clk registers moved back to [ord::dbu_to_microns $near_edge] um from the west edge"
 
-# Gatherer entry selects
-# Each of the 96 one-hot select registers of the accumulator read (select_1)
-# feeds its entry's AND terms, one in each of the 38 bit slices of the read,
-# and the slices lie across about 1.5 mm of the gatherer. The placer puts
-# all 96 beside the decode that loads them, at about x = 2,100 um, some
-# 540 um on average from the middle of their loads (flow run 028), so every
-# read path starts with that much buffered wire. Run 028's worst routed path
-# (-0.782 ns before the ECO stage) was such a read, from select_1[69], while
-# the select registers' own inputs had 2.9 ns and more to spare. Each select
-# register therefore goes to the median of its loads. The placer's buffers
-# on its output go, since they lead from the old place, and the placement
-# stage buffers the net again from the new one.
-proc select_loads {net} {
-  set loads {}
-  set buffers {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match place* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend nets [[$inst findITerm X] getNet]
-      } else {
-        lappend loads $inst
-      }
-    }
-  }
-  return [list $loads $buffers]
-}
-
-set block [ord::get_db_block]
-set moved 0
-set distance 0
-set select_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match {u_gather.select_1\\\[*} [$inst getName]]} continue
-  set output [$inst findITerm Q]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  lassign [select_loads [$output getNet]] loads buffers
-  if {![llength $loads]} continue
-  set xs [lsort -integer [lmap load $loads {lindex [$load getLocation] 0}]]
-  set ys [lsort -integer [lmap load $loads {lindex [$load getLocation] 1}]]
-  set middle [expr {[llength $loads] / 2}]
-  lassign [$inst getLocation] x y
-  set x_new [lindex $xs $middle]
-  set y_new [lindex $ys $middle]
-  set distance [expr {$distance + abs($x_new - $x) + abs($y_new - $y)}]
-  $inst setLocation $x_new $y_new
-  lappend select_buffers {*}[lmap buffer $buffers {$buffer getName}]
-  incr moved
-}
-if {$moved != 96} {
-  error "global_place: found $moved gatherer select registers, not 96"
-}
-if {[llength $select_buffers]} {
-  remove_buffers {*}$select_buffers
-}
-puts [format "global_place: %d gatherer select registers moved to the median of their loads, %.0f um on average, %d buffers removed" \
-  $moved [expr {[ord::dbu_to_microns $distance] / $moved}] [llength $select_buffers]]
-
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 
 write_db $out/3_global_place.odb
