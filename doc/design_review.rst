@@ -117,7 +117,7 @@ First review
      - medium
      - SRAM clocks are built about 0.75 ns ahead of their drivers.
      - sign-off hold at both corners after the clock tree
-     - passes: clocks 0.736 to 0.843 ns ahead at the slow corner, within the tree stage's window of 0.70 to 0.85 ns, 11 hold cells at the pin rows (flow runs 024 to 027; 0.725 to 0.863 ns in runs 021 to 023); after the ECO stage hold is met everywhere, worst +0.050 ns at the fast corner in both modes (flow run 027)
+     - passes: clocks 0.714 to 0.781 ns ahead at the slow corner, within the tree stage's window of 0.70 to 0.85 ns, 9 hold cells at the pin rows (flow run 028; 0.736 to 0.843 ns and 11 cells in runs 024 to 027, 0.725 to 0.863 ns in runs 021 to 023); after the ECO stage hold is met everywhere, worst +0.052 ns at the fast corner in both modes (flow run 028)
    * - R12
      - Shared units sit off-centre, so with two lanes only the far lane would
        get an extra stage under the 1.2 mm rule.
@@ -140,7 +140,7 @@ First review
      - Parallel-prefix adders, the load merged into the select, the loop's
        registers placed together.
      - placed and routed slack per lane
-     - passes: routed +2.668 ns at the slow corner on the frozen RTL (flow runs 025 and 027; +2.876 ns in runs 022 and 023)
+     - passes: routed +3.013 ns at the slow corner (flow run 028; +2.668 ns on the frozen RTL in runs 025 and 027, +2.876 ns in runs 022 and 023)
    * - R15
      - Sign-off lets the netlist hold 1.5 times ``cells``, so 64,000 admits
        96,000 logic cells.
@@ -149,7 +149,7 @@ First review
        configuration sets the size ratio to 1.0 and the check holds the
        netlist to 64,000.
      - sign-off ``size``
-     - passes: 62,888 logic cells against the 64,000 ceiling once synthesis removes the logic that only the adders' kept nets held (flow run 024); 64,353 before (flow runs 018 to 023)
+     - passes: 62,506 logic cells against the 64,000 ceiling (flow run 028); 62,888 once synthesis removes the logic that only the adders' kept nets held (flow runs 024 to 027); 64,353 before (flow runs 018 to 023)
 
 Second review
 -------------

@@ -661,9 +661,9 @@ moves one net at a time along the chain above the register nearest the
 SRAM's clock pin. Where the window falls between two neighbouring nets, it
 stays on the one nearer 0.775 ns. Legalization then moves the SRAM buffers
 by enough to shift a lead by up to 0.2 ns, so the taps are set once more
-after it. In flow runs 025 and 027 the six leads were 0.736 to 0.843 ns, with 11
-hold cells at the SRAM pin rows (0.725 to 0.863 ns and 12 cells in run
-021, 54 cells in run 020 with leads of 0.567 to 0.757 ns). The tree stage also gives every gate enable that comes from over 100 um away a
+after it. In flow run 028 the six leads were 0.714 to 0.781 ns, with 9
+hold cells at the SRAM pin rows (0.736 to 0.843 ns and 11 cells in runs 025
+and 027, 0.725 to 0.863 ns and 12 cells in run 021, 54 cells in run 020 with leads of 0.567 to 0.757 ns). The tree stage also gives every gate enable that comes from over 100 um away a
 ``buf_8`` at its driver, because timing repair does not work on the path into
 a gate's enable.
 
@@ -684,9 +684,9 @@ tree inside these limits:
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 
-In flow runs 025 and 027 the worst clock-path pin read 0.238 ns at the slow corner
-(0.226 ns in runs 022 to 024, 0.208 ns in run 020), at the input of a
-gatherer gate's tree buffer.
+In flow run 028 the worst clock-path pin read 0.213 ns at the slow corner
+(0.238 ns in runs 025 and 027, 0.226 ns in runs 022 to 024, 0.208 ns in run
+020), at the input of a gatherer gate's tree buffer.
 
 Floorplan
 ---------
@@ -814,16 +814,20 @@ them it read +0.090 ns on the shift-repaired database of run 026.
 Run 027 rebuilt the design from an empty folder with both changes. Its
 databases up to detailed routing equal run 025's, and sign-off reads
 +0.090 ns of setup, +0.050 ns of hold at the fast corner in both modes and
-+0.066 ns of removal in shift.
++0.066 ns of removal in shift. Run 028, with the register file's access
+stage, routed the gatherer's read at -0.782 ns; the full round took it to
+-0.336 ns and one patch round's useful skew on two registers to +0.026 ns,
+and sign-off reads +0.054 ns of setup, +0.052 ns of hold and +0.060 ns of
+removal in shift.
 
 RTL freeze
 ----------
 
 The RTL is frozen at ``83f9270``, and so is the outline (see Frozen outline
 above, held in ``flow/settings.tcl``). The last changes before the freeze
-each came from a report:
+each came from a report, and so did the one change after it:
 
-.. list-table:: RTL changes before the freeze
+.. list-table:: RTL changes before and after the freeze
    :header-rows: 1
 
    * - commit
@@ -838,6 +842,19 @@ each came from a report:
      - the update counter's carries from a prefix AND
      - setup of -0.225 ns after the clock tree in flow run 009, from a chain
        of about 20 gates
+   * - ``e619b56``, after the freeze
+     - the register file registers each access (request, direction, address
+       and write data) before it decodes it, so ``cfg_ack`` comes one
+       ``clk`` cycle later
+     - the worst setup path of flow run 027 (+0.090 ns, also the worst in
+       runs 024 and 025): the write decode from the register port's core side
+       at the west edge to the configuration registers placed with the
+       gatherer, about 2.2 mm in one cycle, where the rule above gives a path
+       over about 1.2 mm one more register stage. In flow run 028 the
+       decode is no longer among the worst paths (+0.195 ns from an access
+       register), but the placer put the access registers at the west edge
+       beside the port's core side, so the decode still spans about 2 mm in
+       its cycle and the new stage has 3.97 ns to spare, an open point
 
 From here on the RTL changes only for a finding of a report, a review or a
 failing test, and each such change is added to this table.
@@ -852,9 +869,10 @@ but the 520 added registers took the starting utilization to 54.23%, outside
 the frozen outline's 53% within one point, so the change waits until the
 outline may move (flow run 016).
 
-On the frozen RTL the testbench reaches 99.7% of the lines (1,589 of 1,593)
+On the frozen RTL the testbench reached 99.7% of the lines (1,589 of 1,593)
 and 99.0% of the branches (816 of 824) in sign-off's ``coverage`` check, and
-CI runs that check from the freeze on. The lines not reached are the
+on the RTL of ``e619b56`` 99.75% (1,599 of 1,603) and 99.03% (820 of 828),
+flow run 028. CI runs that check from the freeze on. The lines not reached are the
 saturation of the lane's ``sat12`` and ``sat19``, which never act (see
 Unreachable limits), and the default branch of the transform's state machine.
 
@@ -905,7 +923,8 @@ Surviving mutants
 
 Sign-off's mutant check caught 26 of 30 mutants and 19 of 20 in control
 logic before the timing changes of the lane, transform, gatherer, estimator
-and peak detector, and 25 of 30 after them, because the draw moved. The
+and peak detector, and 25 of 30 after them, because the draw moved, as on
+the RTL of ``e619b56`` with the same survivors (flow run 028). The
 survivors change nothing at the ports under any legal
 stimulus, which directed runs with report stalls of every length from 1 to 48
 cycles and core resets at many points of an update confirmed:

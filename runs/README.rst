@@ -296,3 +296,33 @@ WNS, TNS and hold are sign-off's own.
      - 0 (router and the kit's decks)
      - 1,868,389
      - ``make signoff`` from an empty folder; databases to routing equal run 025's byte for byte; the ECO stage's shift step lifts shift hold and removal; SIGNOFF OPEN on mutants alone (a fault of the command), every own check passes
+   * - 028
+     - ``e619b56``, clean clone and empty build folder
+     - GDS and the whole sign-off run
+     - +0.054
+     - 0
+     - +0.052 (both modes; removal in shift +0.060)
+     - 0
+     - 0 (router and the kit's decks)
+     - 1,866,201
+     - the register file's access stage: the write decode is no longer the worst path, the gatherer's read is (-0.782 ns routed, met by the ECO stage with useful skew on two registers); the access registers were placed at the west edge; SIGNOFF OPEN on mutants alone (a fault of the command), every own check passes
+   * - 029
+     - ``1d3f208``, clean clone, 7 threads
+     - placement (stopped in the clock tree stage)
+     - +0.466
+     - 0
+     - not read
+     - not run
+     - not run
+     - 1,757,836 (placed)
+     - gatherer select registers moved to their loads' median: worse, since the selects' inverters stayed at the decode; reverted
+   * - 030
+     - ``69757e4``, clean clone, 7 threads
+     - global route (failed)
+     - -0.993 (before repair)
+     - not read
+     - not read
+     - 315
+     - not run
+     - 1,757,444 (placed)
+     - select registers and their inverters moved to their loads: placement +0.748 ns, but global route overflowed in the gatherer's read (GRT-0116); reverted
