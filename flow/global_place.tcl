@@ -20,15 +20,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # no scan path.
 keep_sram_outputs
 source $::env(PROJECT_DIR)/flow/sram_capture.tcl
-
-# The placer's own buffers
-# Its timing mode keeps the buffers of its virtual repair, and with every
-# size free 4,502 of its 5,233 buffers were sg13g2_buf_1 in flow run 028.
-# The later stages sized few of them up (4,465 were left in the final
-# database), and run 028's worst path started on one that drove five loads
-# for 1.06 ns. The placement stage bars
-# these two sizes for its own repair, so they are barred here as well.
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 global_placement -density $place_density -timing_driven -routability_driven
 foreach inst $held {
   $inst setPlacementStatus PLACED
