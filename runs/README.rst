@@ -326,3 +326,13 @@ WNS, TNS and hold are sign-off's own.
      - not run
      - 1,757,444 (placed)
      - select registers and their inverters moved to their loads: placement +0.748 ns, but global route overflowed in the gatherer's read (GRT-0116); reverted
+   * - 031
+     - ``b53aa9f``, clean clone, 7 threads
+     - global route
+     - -0.068
+     - not read
+     - +0.020
+     - 0
+     - not run
+     - 1,782,064 (placed)
+     - ``buf_1`` and ``buf_2`` barred in global placement: the gatherer's read into ``acc_i_2[11]`` +0.666 to +2.085 ns at placement, but the lane's product registers moved 800 um from its delta registers (-0.318 ns before repair at global route); reverted

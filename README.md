@@ -39,7 +39,7 @@ otherwise, every figure comes from flow run 028, whose record is in `runs/`:
 `make signoff` in a clean clone of `e619b56` with an empty build folder,
 with extracted parasitics and propagated clocks. The commits after it change
 no input of the flow: they add the `make kit-liberty` probe, the records of
-the stopped trial runs 029 and 030 and their reverted flow change, and
+the stopped trial runs 029 to 031 with their reverted flow changes, and
 documents.
 
 | target | specification | measured | from |
@@ -121,7 +121,11 @@ Open:
 - the worst path of run 028 starts with a `sg13g2_buf_1` (1.06 ns into five
   loads) that global placement's timing mode inserted; 4,465 such `buf_1`
   and 557 `buf_2` stay in the final design, since the placement stage bars
-  these sizes only for its own repair;
+  these sizes only for its own repair. Barring them in global placement too
+  (run 031) lifted the gatherer's read by 1.4 ns at placement but moved the
+  lane's product registers 800 um from its delta registers and read worse at
+  global route, so it was reverted; it needs a rule that keeps the lane's
+  product and delta registers together;
 - the register file's access stage of `e619b56` was placed at the west edge
   beside the port's core side (run 028), so the paths from it through the
   decode and read select still span about 2 mm in one cycle (+0.195 ns),
