@@ -38,7 +38,8 @@ for run 027's worst path (design plan, RTL freeze). Unless a row says
 otherwise, every figure comes from flow run 028, whose record is in `runs/`:
 `make signoff` in a clean clone of `e619b56` with an empty build folder,
 with extracted parasitics and propagated clocks. The commits after it change
-no input of the flow: they add the `make kit-liberty` probe, the records of
+no input of the flow: they name `e619b56` in the pending list, which run
+028's sign-off read, and add the `make kit-liberty` probe, the records of
 the stopped trial runs 029 to 031 with their reverted flow changes, and
 documents.
 
