@@ -127,6 +127,13 @@ Open:
   lane's product registers 800 um from its delta registers and read worse at
   global route, so it was reverted; it needs a rule that keeps the lane's
   product and delta registers together;
+- the lane's two single-cycle adders after the products, `delta` (20 bits)
+  and the `sum` accumulation (24 bits), are mapped as carry chains of about
+  27 and 28 gates, not as the kept parallel-prefix adders of `b9c40cd`.
+  They hold the lane's worst paths (+0.827 and +0.898 ns at run 028's
+  placement, -0.318 ns at run 031's global route) and fail first under the
+  kit's newer Liberty (-0.129 ns on run 028). Prefix adders there are an RTL
+  change with these reports as its reason, and have not been made;
 - the register file's access stage of `e619b56` was placed at the west edge
   beside the port's core side (run 028), so the paths from it through the
   decode and read select still span about 2 mm in one cycle (+0.195 ns),
