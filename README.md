@@ -130,7 +130,7 @@ Open:
 - the lane's two single-cycle adders after the products, `delta` (20 bits)
   and the `sum` accumulation (24 bits), are mapped as carry chains of about
   27 and 28 gates, not as the kept parallel-prefix adders of `b9c40cd`.
-  They hold the lane's worst paths (+0.827 and +0.898 ns at run 028's
+  They hold the lane's worst paths (+0.898 and +0.827 ns at run 028's
   placement, -0.318 ns at run 031's global route) and fail first under the
   kit's newer Liberty (-0.129 ns on run 028). Prefix adders there are an RTL
   change with these reports as its reason, and have not been made;
