@@ -47,7 +47,8 @@ paths. But the placement moved as a whole. The lane's product registers
 went about 800 um west of its delta registers, and the path between them,
 one cycle of adders, became the worst at global route; the register file's
 update counter spread over 1.3 mm. Judged at global route the run is worse
-than run 028, so the change was reverted (``a67584a``). It is worth taking
-again together with a rule that holds the lane's product registers with its
-delta registers, since the lane's product to delta path is also the worst
-under the kit's newer Liberty on run 028 (``make kit-liberty``).
+than run 028, so the change was reverted (``a67584a``). The lane's product
+to delta path is one 20-bit addition, mapped as a carry chain of about 27
+gates, and it is also the worst path under the kit's newer Liberty on run
+028 (``make kit-liberty``). The bar is worth taking again once that adder is
+a parallel-prefix adder like those of ``b9c40cd``.

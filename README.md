@@ -125,8 +125,8 @@ Open:
   these sizes only for its own repair. Barring them in global placement too
   (run 031) lifted the gatherer's read by 1.4 ns at placement but moved the
   lane's product registers 800 um from its delta registers and read worse at
-  global route, so it was reverted; it needs a rule that keeps the lane's
-  product and delta registers together;
+  global route, so it was reverted; it waits for the lane's delta adder
+  (next point), whose chain then ran between registers 800 um apart;
 - the lane's two single-cycle adders after the products, `delta` (20 bits)
   and the `sum` accumulation (24 bits), are mapped as carry chains of about
   27 and 28 gates, not as the kept parallel-prefix adders of `b9c40cd`.
