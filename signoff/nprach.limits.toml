@@ -72,3 +72,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_update_cycles"
 max = 25000
+
+# outline frozen at RTL freeze: die 3528.00 x 880.74 um, 4:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3107251
