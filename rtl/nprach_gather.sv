@@ -295,7 +295,17 @@ module nprach_gather (
   logic [1:0]  set_1;
   logic [7:0]  addr_1;
   logic        last_1;
-  logic [95:0] select_1;
+
+  // Select copies
+  // An entry's 38 bits lie in 38 bit slices spread over about 1.1 mm, and one
+  // select register reaching all of them spent 1.8 ns of the read cycle on
+  // its buffer tree. Each group of slices (I low and high, Q low and high)
+  // gets its own copy, kept apart in synthesis so that each is placed with
+  // its slices.
+  logic [95:0] select_i_low_1;
+  logic [95:0] select_i_high_1;
+  logic [95:0] select_q_low_1;
+  logic [95:0] select_q_high_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,7 +331,15 @@ module nprach_gather (
       set_1 <= beat_set;
       addr_1 <= group_base + {4'd0, beat_tone};
       last_1 <= rep_complete;
-      select_1 <= entry_mask;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (consume) begin
+      select_i_low_1 <= entry_mask;
+      select_i_high_1 <= entry_mask;
+      select_q_low_1 <= entry_mask;
+      select_q_high_1 <= entry_mask;
     end
   end
 
@@ -353,8 +371,10 @@ module nprach_gather (
     read_q = '0;
     for (int a = 0; a < 2; a++) begin
       for (int b = 0; b < 48; b++) begin
-        read_i = read_i | (acc_i[a][b] & {19{select_1[48*a+b]}});
-        read_q = read_q | (acc_q[a][b] & {19{select_1[48*a+b]}});
+        read_i[9:0] = read_i[9:0] | (acc_i[a][b][9:0] & {10{select_i_low_1[48*a+b]}});
+        read_i[18:10] = read_i[18:10] | (acc_i[a][b][18:10] & {9{select_i_high_1[48*a+b]}});
+        read_q[9:0] = read_q[9:0] | (acc_q[a][b][9:0] & {10{select_q_low_1[48*a+b]}});
+        read_q[18:10] = read_q[18:10] | (acc_q[a][b][18:10] & {9{select_q_high_1[48*a+b]}});
       end
     end
   end
