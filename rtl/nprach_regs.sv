@@ -37,10 +37,15 @@ module nprach_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4E50_5241;
 
-  // Access stage
+  // Access stages
   // The port's core-side registers sit at the west edge and the
-  // configuration registers with their units, about 2.2 mm apart, so the
-  // access is registered here before it is decoded.
+  // configuration registers with their units, about 2.2 mm apart. One stage
+  // left about 2 mm between it and the decode (flow run 028), so the access
+  // crosses two stages before it is decoded.
+  logic        incoming_req;
+  logic        incoming_we;
+  logic [15:0] incoming_addr;
+  logic [31:0] incoming_wdata;
   logic        access_req;
   logic        access_we;
   logic [15:0] access_addr;
@@ -48,17 +53,24 @@ module nprach_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      incoming_req <= 1'b0;
       access_req <= 1'b0;
     end else begin
-      access_req <= reg_req;
+      incoming_req <= reg_req;
+      access_req <= incoming_req;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reg_req) begin
-      access_we <= reg_we;
-      access_addr <= reg_addr;
-      access_wdata <= reg_wdata;
+      incoming_we <= reg_we;
+      incoming_addr <= reg_addr;
+      incoming_wdata <= reg_wdata;
+    end
+    if (incoming_req) begin
+      access_we <= incoming_we;
+      access_addr <= incoming_addr;
+      access_wdata <= incoming_wdata;
     end
   end
 
