@@ -11,6 +11,25 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 keep_sram_outputs
 
+# Buffers of global placement
+# The timing mode of global placement keeps the buffers of its virtual
+# repair, about 4,500 of them buf_1 and 560 buf_2 (flow run 028), and run
+# 028's worst path started on one that drove five loads over 1 mm in
+# 1.06 ns. They go here, where the cells already stand where the timing mode
+# put them, and the repair below buffers those nets again with its own
+# cells. remove_buffers strips every buffer when given an empty list, so it
+# runs only with names.
+set placer_buffers {}
+foreach inst [get_cells -quiet place*] {
+  if {[get_property [get_lib_cells -of_objects $inst] is_buffer]} {
+    lappend placer_buffers [get_full_name $inst]
+  }
+}
+puts "place: [llength $placer_buffers] buffers of global placement removed"
+if {[llength $placer_buffers]} {
+  remove_buffers {*}$placer_buffers
+}
+
 # Ties, port buffers and electrical repair
 # The Liberty slew limit of 2.5 ns lets a small gate drive a long net, which
 # the timing repair then tries to rescue with chains of weak buffers. Repair
