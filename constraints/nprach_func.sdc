@@ -8,7 +8,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Clock transition
 # Every pin of both clock trees, clock gates and SRAM clock pins included,
-# at every corner. The tree is built to it at the slow corner.
+# at every corner, where the library alone allows 2.5 ns. At the slow corner
+# each 0.1 ns of clock transition adds about 0.035 ns to a flop's launch
+# delay (sdfrbpq_1 clock to Q: 0.35 ns at 0.17 ns, 0.40 ns at 0.33 ns), so
+# 0.3 ns keeps what transition alone adds to skew near 0.1 ns. The tree's
+# buf_4 to buf_16 drivers with at most eight loads stay near 0.2 ns there.
 set_max_transition 0.3 -clock_path [all_clocks]
 
 # On-chip variation

@@ -669,10 +669,29 @@ a gate's enable.
 
 Both modes' constraints limit the transition at every clock-path pin (tree
 buffers, clock gates, SRAM clock pins and register clock pins) to 0.3 ns,
-about 4% of the core period, and the tree is built to meet it at the slow
-corner. Sign-off also holds register clock pins to 150 ps at the typical
-corner, which the ECO stage checks at the slow corner. Three steps keep the
-tree inside these limits:
+and the tree is built to meet it at the slow corner. The library alone
+allows 2.5 ns at any pin, and sign-off's own rule of 150 ps at the typical
+corner covers only register clock pins, so the constraint bounds the rest
+of the tree. The figure comes from two things:
+
+* The cells. At the slow corner a flop's launch delay grows by about
+  0.035 ns for each 0.1 ns of clock transition in this range
+  (``sg13g2_sdfrbpq_1`` clock to Q into a small load: 0.32 ns at 0.10 ns of
+  transition, 0.35 ns at 0.17 ns, 0.40 ns at 0.33 ns). With every pin
+  between 0.02 and 0.3 ns, transition alone adds at most about 0.1 ns of
+  skew between two registers, which the tree's balancing and the hold
+  repair can carry. The slow corner's transitions are about 1.5 times the
+  typical corner's for the same load, so 0.3 ns there is about 0.2 ns at the
+  typical corner.
+* The tree's design. Under the taps the tree uses ``buf_4`` to ``buf_16``
+  with at most eight loads. At the slow corner a ``buf_8`` reaches 0.3 ns
+  only at about 0.36 pF, several times what a cluster of eight with its
+  wire presents, so a pin over the limit points to a long wire that the
+  tree was not meant to have, such as a gate standing 190 um from its root
+  buffer (flow run 019, 0.37 ns).
+
+The ECO stage checks sign-off's 150 ps for register clock pins at the slow
+corner. Three steps keep the tree inside these limits:
 
 * The gatherer's gate tap tree is built after the tree builder has moved
   each gate to its registers, with each group buffer at the centroid of its
