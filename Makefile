@@ -126,8 +126,9 @@ ci-flow: global_place
 	$(CHECK) $(FLOW)/2_floorplan.odb $(FLOW)/3_global_place.odb $(FLOW)/3_global_place.odb $(FLOW)/3_global_place.floorplan.rpt
 
 # The floorplan check must fail on tests/cases/floorplan_bad.tcl, a copy of
-# the placed database with a mirrored SRAM, a pin on the wrong edge and a
-# thin halo. This target passes only when the check reports that failure.
+# the placed database with a mirrored SRAM, a pin on the wrong edge, a thin
+# halo, a far request register and an access register at the west edge.
+# This target passes only when the check reports that failure.
 check-floorplan-bad: place
 	mkdir -p $(FLOW)/bad
 	BAD_IN=$(FLOW)/3_place.odb BAD_OUT=$(FLOW)/bad/3_place.odb \
@@ -136,6 +137,7 @@ check-floorplan-bad: place
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi
 	grep -c FAIL $(FLOW)/bad/floorplan.rpt
+	grep "FAIL .* register access registers lie within" $(FLOW)/bad/floorplan.rpt
 
 clean:
 	rm -rf build/flow

@@ -20,6 +20,41 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # no scan path.
 keep_sram_outputs
 source $::env(PROJECT_DIR)/flow/sram_capture.tcl
+
+# Register block access stage
+# The register accesses come in at the west edge and the configuration
+# registers stand with their units around the correlation memory, about
+# 2.2 mm away. Left to the placer, the second access stage and the whole
+# write decode stayed at the west edge (flow run 032), so the decode still
+# spanned 2.1 mm in one cycle. The access registers are held at the midpoint
+# between the west core edge and the correlation memory's centre, in the
+# corridor, and the placer puts the decode beside them.
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set corr_box [[$block findInst u_corr.u_sram] getBBox]
+set access_x [expr {([$core_box xMin] + ([$corr_box xMin] + [$corr_box xMax]) / 2) / 2}]
+set access_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set access_cells {}
+foreach inst [$block getInsts] {
+  if {[string match {u_regs.access_*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend access_cells $inst
+  }
+}
+set column 0
+set row 0
+set x $access_x
+foreach inst $access_cells {
+  $inst setLocation $x [expr {$access_y + $row * $row_step}]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  if {[incr column] == 10} {
+    set column 0
+    set x $access_x
+    incr row
+  }
+}
+puts "global_place: [llength $access_cells] access registers held at [ord::dbu_to_microns $access_x] um"
 global_placement -density $place_density -timing_driven -routability_driven
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -1,4 +1,4 @@
-# A placed database spoiled four ways, which scripts/check_floorplan.py must reject
+# A placed database spoiled five ways, which scripts/check_floorplan.py must reject
 
 read_db $::env(BAD_IN)
 set block [ord::get_db_block]
@@ -24,5 +24,9 @@ odb::dbBox_create $pin $layer 0 300000 600 300300
 # Held request register moved to the middle of the die
 set held [$block findInst {u_cfg_port.held_wdata\[10\]$_DFFE_PP_}]
 $held setLocation 1800000 [lindex [$held getLocation] 1]
+
+# Register access register moved back to the west edge
+set access [$block findInst {u_regs.access_addr\[3\]$_DFFE_PP_}]
+$access setLocation 120000 [lindex [$access getLocation] 1]
 
 write_db $::env(BAD_OUT)
