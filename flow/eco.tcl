@@ -11,6 +11,7 @@ source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/parasitics.tcl
 source $::env(PROJECT_DIR)/flow/eco_patch.tcl
 source $::env(PROJECT_DIR)/flow/eco_round.tcl
+source $::env(PROJECT_DIR)/flow/closure_report.tcl
 set out $::env(FLOW_OUT)
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 
@@ -43,6 +44,8 @@ read_extracted $out/5_2_route.odb $out/5_3_eco.0.spef
 # (run 021). So they are read once the routed design is extracted.
 read_constraints
 report_state "routed"
+file delete $out/5_3_eco.closure.rpt
+report_closure $out/5_3_eco.closure.rpt "routed, before the ECO stage"
 
 for {set round 1} {$round <= $rounds} {incr round} {
   set patch [expr {$round > 1}]
@@ -86,6 +89,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # Reports
+report_closure $out/5_3_eco.closure.rpt "after the ECO stage"
 set timing $out/5_3_eco.timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $timing
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $timing

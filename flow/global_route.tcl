@@ -3,6 +3,7 @@
 source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/views.tcl
 source $::env(PROJECT_DIR)/flow/corners.tcl
+source $::env(PROJECT_DIR)/flow/closure_report.tcl
 set out $::env(FLOW_OUT)
 
 read_corners
@@ -30,6 +31,8 @@ estimate_parasitics -global_routing
 puts "global route: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+file delete $out/5_1_grt.closure.rpt
+report_closure $out/5_1_grt.closure.rpt "global route, before repair"
 
 # Repair on the routed estimate
 # Hold keeps its margin of 0.05 ns from the tree stage. Incremental global
@@ -45,6 +48,7 @@ estimate_parasitics -global_routing
 puts "global route: after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_closure $out/5_1_grt.closure.rpt "global route, after repair"
 
 # Antennas
 # The SRAM read data nets stay out of timing repair, but they break the
