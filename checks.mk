@@ -12,11 +12,12 @@ spef = $(CHECKS)/spef/$(basename $(notdir $(1))).spef
 OWN_STA = PROJECT_DIR=$(CURDIR) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad four-state four-state-bad phase-loop phase-loop-bad \
-  clock-slew clock-slew-bad topmetal2 topmetal2-bad mutant-proofs mutant-proofs-bad kit-liberty
+  clock-slew clock-slew-bad clock-report clock-report-bad topmetal2 topmetal2-bad mutant-proofs mutant-proofs-bad \
+  kit-liberty
 
-checks: scan-sim four-state phase-loop clock-slew topmetal2 mutant-proofs
+checks: scan-sim four-state phase-loop clock-slew clock-report topmetal2 mutant-proofs
 
-checks-bad: scan-sim-bad four-state-bad phase-loop-bad clock-slew-bad topmetal2-bad mutant-proofs-bad
+checks-bad: scan-sim-bad four-state-bad phase-loop-bad clock-slew-bad clock-report-bad topmetal2-bad mutant-proofs-bad
 
 # Scan shift
 scan-sim:
@@ -76,6 +77,31 @@ clock-slew-bad:
 	  echo "clock-slew-bad: a clock over its slew limit passed"; exit 1; \
 	fi
 	grep -E "^clock_slew: .*, [1-9][0-9]* over" $(CHECKS)/clock_slew_bad.log
+
+# Clock insertion delay and skew
+# Nominal figures at the slow and fast corners for the chip's own clock
+# tree, from the final layout with the same extraction as the other checks.
+clock-report:
+	mkdir -p $(CHECKS)/clock_report $(CHECKS)/spef
+	for corner in slow fast; do \
+	  CHECK_DB=$(CLOCK_DB) CHECK_SDC=constraints/nprach_func.sdc CHECK_CORNER=$$corner CHECK_SPEF=$(call spef,$(CLOCK_DB)) \
+	    $(OWN_STA) scripts/clock_report.tcl > $(CHECKS)/clock_report/$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^clock_report:|^Error" $(CHECKS)/clock_report/$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# tests/cases/clock_report_bad.sdc holds cfg_clk at 0 at its port and cuts
+# the SRAM clock buffers. The lost clock and the six SRAM pins must both be
+# reported.
+clock-report-bad:
+	mkdir -p $(CHECKS)/clock_report_bad $(CHECKS)/spef
+	if CHECK_DB=$(CLOCK_DB) CHECK_SDC=tests/cases/clock_report_bad.sdc CHECK_CORNER=slow CHECK_SPEF=$(call spef,$(CLOCK_DB)) \
+	    $(OWN_STA) scripts/clock_report.tcl > $(CHECKS)/clock_report_bad/slow.log 2>&1; then \
+	  echo "clock-report-bad: a clock that reaches no pin passed"; exit 1; \
+	fi
+	grep "slow: cfg_clk reaches no register or SRAM clock pin" $(CHECKS)/clock_report_bad/slow.log
+	grep "slow: 6 SRAM clock pins not on exactly one of clk, cfg_clk" $(CHECKS)/clock_report_bad/slow.log
 
 # TopMetal2
 topmetal2:
