@@ -1,0 +1,394 @@
+Mammoth-NPRACH integration
+==========================
+
+Mammoth-NPRACH is the NPRACH preamble detector of the NB-IoT base-station
+baseband, hardened flat on IHP SG13G2 with a 140 MHz core clock and six SRAM
+macros. The baseband ASIC holds two instances, one per track sector. Every
+figure here names the flow run it comes from. For now that is flow run 028,
+the last full ``make signoff``, and the figures will be brought to a later
+run when one replaces it. Port and register behaviour is in the interface
+document (Mammoth-NPRACH interface).
+
+Outline and orientation
+-----------------------
+
+The block is a 4:1 rectangle, frozen with the RTL.
+
+.. list-table:: Outline (flow run 028)
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - note
+   * - die
+     - 3528.00
+     - 880.74
+     - 3,107,251 um2, origin at the south-west corner
+   * - core
+     - 3512.64
+     - 865.62
+     - starts 7.68 um inside the west and east edges and 7.56 um inside
+       the north and south edges
+
+The block may be placed in R0, MX, MY or R180 (N, FS, FN and S in DEF). It
+must not be turned by 90 degrees. Its supply straps on TopMetal1 run
+north-south and are reached only from east-west TopMetal2 straps of the chip
+grid, which a turned block would have running beside them instead of across
+them. Note that MX swaps the tone and report edges and that MY puts the
+west pins on the east edge. The abstract declares no ``SYMMETRY``, so the
+orientation is set in the chip floorplan.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The positions below are pin centres
+along the edge in R0, with x counted from the west edge and y from the south
+edge. The exact shapes are in the abstract.
+
+.. list-table:: Pin map by edge (flow run 028)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer, pin size (um)
+     - position (um)
+   * - west
+     - ``clk``
+     - Metal3, 0.6 x 0.3
+     - y = 440.58, the middle of the edge
+   * - west
+     - ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``
+       and the register port (``cfg_req``, ``cfg_we``, ``cfg_addr[15:0]``,
+       ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``), interleaved
+     - Metal3, 0.72 x 0.2
+     - y = 255.78 to 438.48 on a 2.1 um grid (``cfg_clk`` at 335.58,
+       ``rst_n`` at 350.28, ``cfg_rst_n`` at 385.98)
+   * - west
+     - ``scan_out[7:0]``
+     - Metal3, 0.72 x 0.2
+     - y = 789.18 to 803.88
+   * - west
+     - ``scan_in[7:0]``
+     - Metal3, 0.72 x 0.2
+     - y = 843.78 to 858.48
+   * - south
+     - ``tone_valid``, ``tone_ready``, ``tone_data[39:0]``
+     - Metal2, 0.2 x 0.72
+     - x = 2514.24 to 2612.64 on a 2.4 um grid
+   * - north
+     - ``report_valid``, ``report_ready``, ``report_data[63:0]``
+     - Metal2, 0.2 x 0.72
+     - x = 2701.44 to 2857.44 on a 2.4 um grid
+   * - east
+     - none
+     -
+     -
+
+That makes 213 signal pins, all found on their edges in the abstract and the
+slow timing model of flow run 028 by ``make views-check``. The supply pins
+are the TopMetal1 straps below. Every output comes straight from a flop. The
+functional constraints leave the chip 2.9 ns on each tone port, 3.2 ns on
+each report port and 10 ns on each register-port signal, as input and output
+delay with a hold of 0, counted from the mean clock arrival at the block's
+registers. Inputs are timed as driven by an ``sg13g2_buf_4`` and outputs
+with 20 fF of load.
+
+Power grid
+----------
+
+Standard cells sit on Metal1 rails, and Metal5 stripes over the SRAMs carry
+their supply up. The block's supply pins are its TopMetal1 straps, and
+nothing is drawn on TopMetal2.
+
+.. list-table:: TopMetal1 straps (flow run 028)
+   :header-rows: 1
+
+   * - net
+     - full-height straps
+     - centres (um)
+     - width, pitch
+   * - VSS
+     - 47, y = 6.93 to 873.40
+     - x = 26.58 + 75.6 k, k = 0 to 46
+     - 4.0 um, 75.6 um
+   * - VDD
+     - 46, y = 7.34 to 873.81
+     - x = 64.38 + 75.6 k, k = 0 to 45
+     - 4.0 um, 75.6 um
+
+VDD and VSS alternate, 37.8 um apart. Three short straps stand in the
+channels between the SRAMs, in two pieces each at the north and south SRAM
+rows: VDD at x = 945.38 and 1830.02 um and VSS at x = 1823.18 um. They
+are supply pins like the others.
+
+The chip's TopMetal2 grid must cross the block east-west, with VDD and VSS
+straps alternating and each net's straps at most 75.6 um apart, and drop a
+TopVia2 wherever a TopMetal2 strap crosses a TopMetal1 strap of its own net.
+Sign-off's IR run in flow run 028 assumed exactly such a grid. In R0 block
+coordinates it fed VSS at y = 26.46 + 75.6 k (k = 0 to 11) and VDD at
+y = 64.26 + 75.6 k (k = 0 to 10), with an ideal source at each crossing, 556
+VSS and 513 VDD feed points in all (``signoff/nprach.sources.toml``, written by
+``scripts/gen_power_sources.py``). The list has no point on the easternmost
+VSS strap (x = 3504.18 um), so the run had 12 VSS sources fewer than such a
+grid gives, which can only raise the computed drop. A mirrored instance
+needs the same lines mirrored. A chip grid with wider spacing was not
+analysed, and the IR run must then be repeated with its own feed points.
+
+.. list-table:: Static IR drop on the workload (flow run 028)
+   :header-rows: 1
+
+   * - net
+     - drop
+     - share of the specification's 3% limit
+   * - VDD
+     - 0.066% (0.795 mV)
+     - 2.2%
+   * - VSS
+     - 0.069% (0.823 mV)
+     - 2.3%
+
+The drop was computed at the workload's power of 68.26 mW at the typical
+corner (flow run 028).
+
+Clocks
+------
+
+Both clocks enter on the west edge, ``clk`` at y = 440.58 um and ``cfg_clk``
+at y = 335.58 um. They are asynchronous to each other. ``clk`` runs at 7.14
+ns (140 MHz) and ``cfg_clk`` at 20 ns (50 MHz), and both run at 40 ns in scan
+shift. ``clk`` runs east from its pin on a trunk of ``sg13g2_buf_16`` stages
+with a tap for each region, and ``cfg_clk`` has a small tree of its own at
+the west edge. Every SRAM clock is built about 0.75 ns ahead of the
+registers that drive the SRAM's inputs, to meet the SRAM input hold, so the
+SRAM pins are the earliest sinks of ``clk``.
+
+The table gives the insertion delay from the clock port to every register
+clock pin and SRAM clock pin, and the skew as the latest arrival less the
+earliest. The figures are nominal delays at each corner, without the
+constraints' 5% derates. They use the same extraction of the final layout as
+the hand-off SPEF, one at nominal RC, and the constraints' driving cell
+(``sg13g2_buf_4``) at the clock port. ``make clock-report`` measures them.
+
+.. list-table:: Insertion delay and skew, functional mode (flow run 028)
+   :header-rows: 1
+
+   * - clock, corner
+     - sinks
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - skew (ns)
+   * - ``clk``, slow
+     - 9,758 registers
+     - 2.389
+     - 2.673
+     - 3.149
+     - 0.760
+   * - ``clk``, slow
+     - 6 SRAMs
+     - 1.788
+     - 1.841
+     - 1.907
+     - 0.119
+   * - ``clk``, slow
+     - all 9,764
+     - 1.788
+     - 2.673
+     - 3.149
+     - 1.361
+   * - ``clk``, fast
+     - 9,758 registers
+     - 1.116
+     - 1.271
+     - 1.522
+     - 0.406
+   * - ``clk``, fast
+     - 6 SRAMs
+     - 0.836
+     - 0.862
+     - 0.923
+     - 0.088
+   * - ``clk``, fast
+     - all 9,764
+     - 0.836
+     - 1.271
+     - 1.522
+     - 0.687
+   * - ``cfg_clk``, slow
+     - 91 registers
+     - 0.465
+     - 0.469
+     - 0.476
+     - 0.011
+   * - ``cfg_clk``, fast
+     - 91 registers
+     - 0.202
+     - 0.206
+     - 0.210
+     - 0.008
+
+The slow corner is 1.08 V and 125 C, the fast one 1.32 V and -40 C (SRAMs
+-55 C). In flow run 028 the latest ``clk`` pins (3.07 to 3.15 ns at the slow
+corner) are eight gatherer registers that the ECO stage moved onto buffers
+of their own for clock-pin slew, and the accumulator register that it
+delayed for setup. Sign-off reads slightly different arrivals, because it
+scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the
+fast one. It gives the mean ``cfg_clk`` arrival at the port registers of
+flow run 028 as 0.479 ns slow and 0.202 ns fast.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer on their own clock after two edges. Each must stay low for at
+least 100 ns (five ``cfg_clk`` periods and fourteen ``clk`` periods), and
+both clocks must run during a reset, so that each domain sees the other's
+reset through its synchronizer before either side restarts.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - port
+     - released on
+     - minimum low
+     - effect
+   * - ``rst_n``
+     - ``clk``
+     - 100 ns
+     - clears the detector, the registers, the track valid bits, the report
+       FIFO and any update in flight, and returns the port side of the
+       register port to idle
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 100 ns
+     - returns the port side of the register port to idle with ``cfg_ack``
+       low, while the registers and the detector run on
+
+With ``scan_mode`` at 1 the synchronizers are bypassed and the resets come
+straight from the ports.
+
+Scan
+----
+
+The block has eight scan chains that hold all of its 9,849 flops. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock
+domain.
+
+.. list-table:: Scan chains (flow run 028)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - ``clk``
+     - 1,394
+   * - 7
+     - ``cfg_clk``
+     - 91
+
+Shift runs at 25 MHz on both clocks. ``scan_en`` also drives the test enable
+of every clock gate, so every gate is open in shift. In flow run 028,
+``make scan-sim`` shifted 256 bits through each chain of the final netlist
+with none wrong.
+
+.. list-table:: Test settings by mode
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - timed
+   * - functional
+     - 0
+     - 0
+     - yes, functional constraints
+   * - scan shift
+     - 1
+     - 1
+     - yes, shift constraints at 40 ns
+   * - scan capture
+     - 1
+     - 0
+     - no, the project has no capture constraints
+
+SRAM test and delay pins
+------------------------
+
+Each of the six SRAMs has its ``A_DLY`` pin tied high by an
+``sg13g2_tiehi`` and every ``A_BIST_*`` input tied low by an
+``sg13g2_tielo``, inside the block. The BIST port is therefore idle and not
+reachable from the chip, and the block has no memory test port. The
+floorplan stage stops if any of these ties is missing.
+
+Keep-outs and halos
+-------------------
+
+The abstract of flow run 028 blocks Metal1 to TopMetal1 over the whole
+height of the block from x = 0 to 3520.47 um, which leaves the last 7.5 um
+at the east edge empty on every layer. TopMetal2 is left entirely to the
+chip, and in flow run 028 the GDS has no shape on it (``make topmetal2``).
+The project defines no halo outside the outline.
+
+Inside the block each SRAM has a 40 um halo with no cells, and the 100 um
+channels between neighbouring SRAMs of a row hold a soft placement blockage.
+These matter only to the block's own flow.
+
+Views
+-----
+
+The views are built from the final database into ``build/views/``. ``make
+views`` builds all of them, and ``make signoff`` builds them after the
+sign-off run. Each file can also be made alone as its own target.
+
+.. list-table:: Views and their targets
+   :header-rows: 1
+
+   * - view
+     - file
+     - built by
+   * - layout
+     - ``nprach_top.gds``
+     - ``make final``, copied by ``make views``
+   * - abstract
+     - ``nprach_top.lef``
+     - ``make build/views/nprach_top.lef`` (``flow/views_layout.tcl``)
+   * - netlists, without and with supplies
+     - ``nprach_top.v``, ``nprach_top.pg.v``
+     - ``make build/views/nprach_top.v`` (``flow/views_layout.tcl``)
+   * - parasitics
+     - ``nprach_top.spef``
+     - ``make build/views/nprach_top.spef`` (``flow/views_layout.tcl``)
+   * - timing models
+     - ``nprach_top_slow.lib``, ``nprach_top_typ.lib``,
+       ``nprach_top_fast.lib``
+     - ``make build/views/nprach_top_slow.lib`` and so on
+       (``flow/views_timing.tcl``)
+   * - constraints
+     - ``nprach_top_func.sdc``, ``nprach_top_shift.sdc``
+     - copied from the block's constraints by ``make views``
+   * - port check
+     -
+     - ``make views-check`` reads the abstract and the slow model back and
+       checks every port and its edge
+
+Timing models
+-------------
+
+The models are written by OpenSTA's ``write_timing_model`` from the final
+database, one corner to a session, at the slow, typical and fast corners, in
+functional mode. Each session reads that corner's Liberty of the cells and
+SRAMs, the single SPEF of the views (one extraction at nominal RC, read at
+every corner) and a copy of the functional constraints without
+``set_driving_cell``, because the model would otherwise count the driving
+cell of the clock ports into every arc.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This part is kept for the hand-off checks, which compare the models with
+the block's own timing and are being added separately. Until they are in
+place it lists nothing beyond the mode. The models are written in
+functional mode only, and scan shift is described by the shift constraints
+alone.
