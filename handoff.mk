@@ -8,9 +8,10 @@ VIEWS ?= build/views
 NUM_CORES ?= 4
 
 VIEWS_WORK := $(VIEWS)/work
-VIEW_FILES := nprach_top.gds nprach_top.lef nprach_top.v nprach_top.pg.v nprach_top.spef \
+SPEF_VIEWS := nprach_top.spef nprach_top_slow.spef nprach_top_fast.spef
+VIEW_FILES := nprach_top.gds nprach_top.lef nprach_top.v nprach_top.pg.v $(SPEF_VIEWS) \
   nprach_top_slow.lib nprach_top_typ.lib nprach_top_fast.lib nprach_top_func.sdc nprach_top_shift.sdc
-LAYOUT_VIEWS := $(addprefix $(VIEWS)/,nprach_top.lef nprach_top.v nprach_top.pg.v nprach_top.spef)
+LAYOUT_VIEWS := $(addprefix $(VIEWS)/,nprach_top.lef nprach_top.v nprach_top.pg.v $(SPEF_VIEWS))
 VIEWS_STA = PROJECT_DIR=$(CURDIR) VIEWS_IN=$(abspath $(FLOW)) VIEWS_OUT=$(abspath $(VIEWS)) \
   nice openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 CHECK_STA = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -36,7 +37,7 @@ $(VIEWS_WORK)/nprach_func_views.sdc: constraints/nprach_func.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	! grep -n set_driving_cell $@
 
-$(VIEWS)/nprach_top_%.lib: $(FLOW)/6_final.odb $(VIEWS)/nprach_top.spef $(VIEWS_WORK)/nprach_func_views.sdc \
+$(VIEWS)/nprach_top_%.lib: $(FLOW)/6_final.odb $(LAYOUT_VIEWS) $(VIEWS_WORK)/nprach_func_views.sdc \
     flow/views_timing.tcl flow/views.tcl
 	start=$$SECONDS; \
 	VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_WORK)/nprach_func_views.sdc) \

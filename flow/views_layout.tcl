@@ -18,8 +18,20 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/nprach_top.pg.v
 
 # Parasitics
 # The kit's rules hold a single model, so the block is extracted once at
-# nominal RC and both timing views read the same SPEF. Extraction drops the
-# router's patches from the wires in memory, so it runs last.
+# nominal RC. Extraction drops the router's patches from the wires in
+# memory, so it runs last.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/nprach_top.spef
+
+# Corner parasitics
+# The slow and fast views carry the capacitance scale of sign-off and of the
+# final stage (flow/parasitics.tcl) in their unit. On the nominal SPEF the
+# slow model's session of run 028 read +0.221 ns of setup slack where the
+# final stage read +0.054 ns.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $out/nprach_top.spef > $out/nprach_top_$corner.spef
+  if {[exec grep -c "^\\*C_UNIT $scale PF" $out/nprach_top_$corner.spef] != 1} {
+    error "no capacitance unit to scale in $out/nprach_top.spef"
+  }
+}
