@@ -15,8 +15,9 @@ LAYOUT_VIEWS := $(addprefix $(VIEWS)/,nprach_top.lef nprach_top.v nprach_top.pg.
 VIEWS_STA = PROJECT_DIR=$(CURDIR) VIEWS_IN=$(abspath $(FLOW)) VIEWS_OUT=$(abspath $(VIEWS)) \
   nice openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 CHECK_STA = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+HANDOFF_STA = sta -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-ports views-ports-bad views-sdc-check views-sdc-check-bad
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@for file in $(VIEW_FILES); do printf "%-22s %12s bytes\n" $$file $$(stat -c %s $(VIEWS)/$$file); done
@@ -48,19 +49,41 @@ $(VIEWS)/nprach_top.gds: $(FLOW)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/nprach_top_%.sdc: constraints/nprach_%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
+# Constraints
+# The constraints compute the port references with sign-off's script, which
+# an integrator does not have, so the hand-off SDC is written out as plain
+# commands with each reference register named.
+$(VIEWS)/nprach_top_%.sdc: constraints/nprach_%.sdc $(FLOW)/6_final.odb $(LAYOUT_VIEWS) \
+    flow/views_sdc.tcl flow/views.tcl flow/corners.tcl
+	mkdir -p $(VIEWS_WORK)
+	start=$$SECONDS; \
+	VIEWS_MODE=$* $(VIEWS_STA) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$*.log || { rm -f $@; exit 1; }; \
+	echo "views: $* constraints $$(( SECONDS - start )) s"
+
+# Every check runs even when an earlier one fails
+views-check:
+	status=0; \
+	for check in views-ports views-sdc-check; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+views-check-bad:
+	status=0; \
+	for check in views-ports-bad views-sdc-check-bad; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Ports and pin edges of the abstract and the slow model
-views-check: $(addprefix $(VIEWS)/,nprach_top.lef nprach_top_slow.lib nprach_top.v)
+views-ports: $(addprefix $(VIEWS)/,nprach_top.lef nprach_top_slow.lib nprach_top.v)
 	mkdir -p $(VIEWS_WORK)
 	CHECK_LEF=$(VIEWS)/nprach_top.lef CHECK_LIB=$(VIEWS)/nprach_top_slow.lib CHECK_NETLIST=$(VIEWS)/nprach_top.v \
 	  $(CHECK_STA) flow/views_check.tcl 2>&1 | tee $(VIEWS_WORK)/check.log
 
 # tests/cases/views_bad.tcl moves report_valid to the west edge and drops
 # cfg_ack, on a copy of the abstract. Both must be reported.
-views-check-bad: $(addprefix $(VIEWS)/,nprach_top.lef nprach_top_slow.lib nprach_top.v)
+views-ports-bad: $(addprefix $(VIEWS)/,nprach_top.lef nprach_top_slow.lib nprach_top.v)
 	mkdir -p $(VIEWS_WORK)/bad
 	BAD_IN=$(VIEWS)/nprach_top.lef BAD_OUT=$(VIEWS_WORK)/bad/nprach_top.lef \
 	  openroad -no_init -no_splash -exit tests/cases/views_bad.tcl
@@ -70,3 +93,52 @@ views-check-bad: $(addprefix $(VIEWS)/,nprach_top.lef nprach_top_slow.lib nprach
 	fi
 	grep "FAIL report_valid is on edge 'west' in the LEF, expected north" $(VIEWS_WORK)/bad/check.log
 	grep "FAIL cfg_ack is missing from the LEF" $(VIEWS_WORK)/bad/check.log
+
+# Hand-off SDC
+# Both modes are timed at the slow and fast corners from the hand-off set
+# alone, in a fresh OpenSTA session, and from the database as the final
+# stage times it. The worst setup and hold slacks, overall and at each port
+# group, must agree within 2% of the clock's period or 5 ps.
+SDC_CHECK := $(VIEWS_WORK)/sdc_check
+MODES := func shift
+HANDOFF_SET := $(addprefix $(VIEWS)/,nprach_top.v nprach_top_slow.spef nprach_top_fast.spef)
+
+$(SDC_CHECK)/flow_%.tsv: $(FLOW)/6_final.odb $(FLOW)/6_final.slow.spef $(FLOW)/6_final.fast.spef constraints/nprach_%.sdc \
+    flow/views_sdc_check.tcl flow/views.tcl flow/corners.tcl
+	mkdir -p $(SDC_CHECK)
+	rm -f $@
+	CHECK_ROLE=flow CHECK_MODE=$* CHECK_FLOW=$(FLOW) CHECK_FIGURES=$@ PROJECT_DIR=$(CURDIR) \
+	  $(CHECK_STA) flow/views_sdc_check.tcl > $(SDC_CHECK)/flow_$*.log 2>&1 || { tail $(SDC_CHECK)/flow_$*.log; rm -f $@; exit 1; }
+
+# The hand-off session must read without a warning
+$(SDC_CHECK)/handoff_%.tsv: $(VIEWS)/nprach_top_%.sdc $(HANDOFF_SET) flow/views_sdc_check.tcl scripts/layout_timing.tcl
+	mkdir -p $(SDC_CHECK)
+	rm -f $@
+	! grep -n -E "/opt/signoff|at_mean_arrival|mean_clock_arrival" $<
+	CHECK_ROLE=handoff CHECK_MODE=$* CHECK_VIEWS=$(VIEWS) CHECK_SDC=$< CHECK_FIGURES=$@ PROJECT_DIR=$(CURDIR) \
+	  $(HANDOFF_STA) flow/views_sdc_check.tcl > $(SDC_CHECK)/handoff_$*.log 2>&1 || { tail $(SDC_CHECK)/handoff_$*.log; rm -f $@; exit 1; }
+	if grep -E "Warning|Error" $(SDC_CHECK)/handoff_$*.log; then rm -f $@; exit 1; fi
+
+views-sdc-check: $(foreach mode,$(MODES),$(SDC_CHECK)/handoff_$(mode).tsv $(SDC_CHECK)/flow_$(mode).tsv)
+	{ status=0; \
+	  for mode in $(MODES); do \
+	    $(PYTHON) scripts/views_compare.py "Hand-off SDC against the final stage, $$mode mode" \
+	      hand-off $(SDC_CHECK)/handoff_$$mode.tsv flow $(SDC_CHECK)/flow_$$mode.tsv || status=1; \
+	  done; \
+	  exit $$status; } 2>&1 | tee $(SDC_CHECK)/compare.log
+
+# tests/cases/handoff_sdc_bad.sed gives the tone inputs 0.5 ns more input
+# delay in a copy of the functional hand-off SDC. The tone group must fail.
+views-sdc-check-bad: $(VIEWS)/nprach_top_func.sdc $(HANDOFF_SET) $(SDC_CHECK)/flow_func.tsv
+	mkdir -p $(SDC_CHECK)/bad
+	sed -f tests/cases/handoff_sdc_bad.sed $< > $(SDC_CHECK)/bad/nprach_top_func.sdc
+	test $$(diff $< $(SDC_CHECK)/bad/nprach_top_func.sdc | grep -c "^<") = 1
+	CHECK_ROLE=handoff CHECK_MODE=func CHECK_VIEWS=$(VIEWS) CHECK_SDC=$(SDC_CHECK)/bad/nprach_top_func.sdc \
+	  CHECK_FIGURES=$(SDC_CHECK)/bad/handoff_func.tsv PROJECT_DIR=$(CURDIR) \
+	  $(HANDOFF_STA) flow/views_sdc_check.tcl > $(SDC_CHECK)/bad/handoff_func.log 2>&1
+	if $(PYTHON) scripts/views_compare.py "Spoiled hand-off SDC, func mode" hand-off $(SDC_CHECK)/bad/handoff_func.tsv \
+	    flow $(SDC_CHECK)/flow_func.tsv > $(SDC_CHECK)/bad/compare.log; then \
+	  echo "views-sdc-check-bad: the check passed a spoiled SDC"; exit 1; \
+	fi
+	grep "^FAIL func slow tone setup: hand-off" $(SDC_CHECK)/bad/compare.log
+	grep "^FAIL func fast tone setup: hand-off" $(SDC_CHECK)/bad/compare.log
