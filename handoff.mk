@@ -17,7 +17,8 @@ VIEWS_STA = PROJECT_DIR=$(CURDIR) VIEWS_IN=$(abspath $(FLOW)) VIEWS_OUT=$(abspat
 CHECK_STA = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 HANDOFF_STA = sta -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: views views-check views-check-bad views-ports views-ports-bad views-sdc-check views-sdc-check-bad
+.PHONY: views views-check views-check-bad views-ports views-ports-bad views-sdc-check views-sdc-check-bad \
+  views-model-check views-model-check-bad
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@for file in $(VIEW_FILES); do printf "%-22s %12s bytes\n" $$file $$(stat -c %s $(VIEWS)/$$file); done
@@ -63,14 +64,14 @@ $(VIEWS)/nprach_top_%.sdc: constraints/nprach_%.sdc $(FLOW)/6_final.odb $(LAYOUT
 # Every check runs even when an earlier one fails
 views-check:
 	status=0; \
-	for check in views-ports views-sdc-check; do \
+	for check in views-ports views-sdc-check views-model-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 views-check-bad:
 	status=0; \
-	for check in views-ports-bad views-sdc-check-bad; do \
+	for check in views-ports-bad views-sdc-check-bad views-model-check-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -142,3 +143,41 @@ views-sdc-check-bad: $(VIEWS)/nprach_top_func.sdc $(HANDOFF_SET) $(SDC_CHECK)/fl
 	fi
 	grep "^FAIL func slow tone setup: hand-off" $(SDC_CHECK)/bad/compare.log
 	grep "^FAIL func fast tone setup: hand-off" $(SDC_CHECK)/bad/compare.log
+
+# Timing models
+# Every port of the abstract must be in each model with its direction,
+# capacitance and the arcs of its clock, and the arcs of the tone, report
+# and register ports must agree with the routed block's own timing at the
+# model's corner within 2% of the clock's period or 5 ps. write_timing_model
+# sets the derates aside, so the block is timed without them here. The
+# derated figures are printed beside them and are not judged.
+MODEL_CHECK := $(VIEWS_WORK)/model_check
+MODELS := $(foreach corner,slow typ fast,$(corner)=$(VIEWS)/nprach_top_$(corner).lib)
+MODEL_FIGURES := $(MODEL_CHECK)/design.tsv $(MODEL_CHECK)/derated.tsv
+
+$(MODEL_FIGURES) &: $(FLOW)/6_final.odb $(addprefix $(FLOW)/6_final.,slow.spef spef fast.spef) constraints/nprach_func.sdc \
+    flow/views_model_arcs.tcl flow/views.tcl scripts/layout_timing.tcl
+	mkdir -p $(MODEL_CHECK)
+	rm -f $(MODEL_FIGURES)
+	CHECK_FLOW=$(FLOW) CHECK_FIGURES=$(MODEL_CHECK)/design.tsv CHECK_DERATED=$(MODEL_CHECK)/derated.tsv \
+	  PROJECT_DIR=$(CURDIR) $(CHECK_STA) flow/views_model_arcs.tcl > $(MODEL_CHECK)/design.log 2>&1 || \
+	  { tail $(MODEL_CHECK)/design.log; rm -f $(MODEL_FIGURES); exit 1; }
+
+views-model-check: $(MODEL_FIGURES) $(VIEWS)/nprach_top.lef $(foreach corner,slow typ fast,$(VIEWS)/nprach_top_$(corner).lib) \
+    scripts/views_model_check.py scripts/views_compare.py
+	$(PYTHON) scripts/views_model_check.py $(VIEWS)/nprach_top.lef constraints/nprach_func.sdc $(MODEL_FIGURES) \
+	  $(MODELS) 2>&1 | tee $(MODEL_CHECK)/check.log
+
+# tests/cases/views_model_bad.py copies the slow model with one tone setup
+# arc 0.3 ns too small, cfg_ack's arc on clk and no scan_en. All three must
+# be reported.
+views-model-check-bad: $(MODEL_FIGURES) $(VIEWS)/nprach_top.lef $(VIEWS)/nprach_top_slow.lib
+	mkdir -p $(MODEL_CHECK)/bad
+	$(PYTHON) tests/cases/views_model_bad.py $(VIEWS)/nprach_top_slow.lib $(MODEL_CHECK)/bad/nprach_top_slow.lib
+	if $(PYTHON) scripts/views_model_check.py $(VIEWS)/nprach_top.lef constraints/nprach_func.sdc $(MODEL_FIGURES) \
+	    slow=$(MODEL_CHECK)/bad/nprach_top_slow.lib > $(MODEL_CHECK)/bad/check.log 2>&1; then \
+	  echo "views-model-check-bad: the check passed a spoiled model"; exit 1; \
+	fi
+	grep "^FAIL slow setup tone_data\[3\] rise: model" $(MODEL_CHECK)/bad/check.log
+	grep "FAIL slow: cfg_ack has arcs \[('rising_edge', 'clk')\]" $(MODEL_CHECK)/bad/check.log
+	grep "FAIL slow: scan_en is missing" $(MODEL_CHECK)/bad/check.log
