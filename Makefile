@@ -137,7 +137,7 @@ check-floorplan-bad: place
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi
 	grep -c FAIL $(FLOW)/bad/floorplan.rpt
-	grep "FAIL .* register access registers lie within" $(FLOW)/bad/floorplan.rpt
+	grep "FAIL .* register access, read data and acknowledge registers lie within" $(FLOW)/bad/floorplan.rpt
 
 clean:
 	rm -rf build/flow

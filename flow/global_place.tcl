@@ -28,7 +28,10 @@ source $::env(PROJECT_DIR)/flow/sram_capture.tcl
 # write decode stayed at the west edge (flow run 032), so the decode still
 # spanned 2.1 mm in one cycle. The access registers are held at the midpoint
 # between the west core edge and the correlation memory's centre, in the
-# corridor, and the placer puts the decode beside them.
+# corridor, and the placer puts the decode beside them. The read data and
+# acknowledge registers go with them, so that the read from the
+# configuration registers and the way on to the port's core side each
+# span about half the distance.
 set block [ord::get_db_block]
 set core_box [$block getCoreArea]
 set corr_box [[$block findInst u_corr.u_sram] getBBox]
@@ -36,7 +39,10 @@ set access_x [expr {([$core_box xMin] + ([$corr_box xMin] + [$corr_box xMax]) / 
 set access_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
 set access_cells {}
 foreach inst [$block getInsts] {
-  if {[string match {u_regs.access_*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+  set name [$inst getName]
+  set access_stage [expr {[string match {u_regs.access_*} $name] || [string match {u_regs.reg_rdata*} $name]
+    || [string match {u_regs.reg_ack*} $name]}]
+  if {$access_stage && [[$inst getMaster] isSequential]} {
     lappend access_cells $inst
   }
 }
@@ -54,7 +60,7 @@ foreach inst $access_cells {
     incr row
   }
 }
-puts "global_place: [llength $access_cells] access registers held at [ord::dbu_to_microns $access_x] um"
+puts "global_place: [llength $access_cells] access, read data and acknowledge registers held at [ord::dbu_to_microns $access_x] um"
 global_placement -density $place_density -timing_driven -routability_driven
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -179,10 +179,11 @@ check(not far, f"{len(far)} cfg_clk registers lie beyond {settings['cfg_reach']:
 access_x = (core[0] + (corr[0] + corr[2]) / 2) / 2
 access_y = (core[1] + core[3]) / 2
 access = [i for i in placed.getInsts()
-          if name(i).startswith("u_regs.access_") and i.getMaster().getName().startswith("sg13g2_sdf")]
+          if name(i).startswith(("u_regs.access_", "u_regs.reg_rdata", "u_regs.reg_ack"))
+          and i.getMaster().getName().startswith("sg13g2_sdf")]
 off = [name(i) for i in access
        if abs((box(i)[0] + box(i)[2]) / 2 - access_x) + abs((box(i)[1] + box(i)[3]) / 2 - access_y) > 300 * dbu]
-check(access and not off, f"{len(access)} register access registers lie within 300 um of "
+check(access and not off, f"{len(access)} register access, read data and acknowledge registers lie within 300 um of "
       f"({access_x / dbu:.0f}, {access_y / dbu:.0f}) um ({len(off)} off{': ' + off[0] if off else ''})")
 
 # Pins
