@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test bench early test check-constraints-bad
+.PHONY: model-test bench early test check-constraints-bad bench-rounding-bad
 
 model-test:
 	$(PYTHON) -m pytest model -q
@@ -45,6 +45,30 @@ check-constraints-bad: global_place
 	  echo "check-constraints-bad: an output port without output delay passed"; exit 1; \
 	fi
 	grep "output ports without output delay in constraints_no_output_delay.sdc: 1 of 107, tone_ready" $(FLOW)/constraints_no_output_delay.log
+
+# Every one-unit change of a rounding bias of the lane and the transform
+# (tests/cases/rounding_bad/) is patched into a copy of the sources, and the
+# bench must fail each copy on a report beat of its rounding run. Not part of
+# test: the twelve copies take about 10 minutes at four cores.
+ROUNDING_BAD := $(sort $(basename $(notdir $(wildcard tests/cases/rounding_bad/*.patch))))
+
+bench-rounding-bad:
+	@test -n "$(ROUNDING_BAD)" || { echo "bench-rounding-bad: no patches in tests/cases/rounding_bad"; exit 1; }
+	mkdir -p build/rounding_bad
+	status=0; \
+	for name in $(ROUNDING_BAD); do \
+	  copy=build/rounding_bad/$$name; \
+	  run=$$copy/build/signoff/bench/bench/run.test=rounding.log; \
+	  if scripts/bench_patched.sh tests/cases/rounding_bad/$$name.patch $$copy $(SIGNOFF_CORES) \
+	      > $$copy.log 2>&1; then \
+	    echo "bench-rounding-bad: $$name: the bench passed"; status=1; \
+	  elif grep -q -E "^PASS +design" $$copy.log && grep -q "^BENCH FAIL report beat" $$run; then \
+	    echo "bench-rounding-bad: $$name: $$(grep "^case " $$run | tail -1 | cut -d: -f1), $$(grep "^BENCH FAIL" $$run)"; \
+	  else \
+	    echo "bench-rounding-bad: $$name: no report beat failed, see $$copy.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 include checks.mk
 

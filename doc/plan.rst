@@ -888,8 +888,9 @@ true values of the generated signal, not only against the model.
 Case files
 ~~~~~~~~~~
 
-A case is a pair of text files with one 16-digit hexadecimal word per line.
-``NAME.in`` is the stimulus, with an operation code in bits [63:60]:
+A case is a pair of text files. The first line of each is a comment that
+names its generator, and every other line holds one 16-digit hexadecimal
+word. ``NAME.in`` is the stimulus, with an operation code in bits [63:60]:
 
 .. list-table:: Stimulus words
    :header-rows: 1
@@ -917,6 +918,51 @@ repetition, so that it is clear which update first uses them.
 depend on timing. A case file never holds a reset, because the reports around
 a reset depend on the cycle in which it comes; the testbench's reset runs
 compare the reports after a reset with a case started from a clean reset.
+
+Rounding boundaries
+~~~~~~~~~~~~~~~~~~~
+
+Signals from the generator seldom put an unrounded value exactly on a
+rounding boundary, so the cases above cannot tell a rounding bias from one a
+unit away. A bias one unit low rounds the exact half down, and one unit high
+rounds the value just below the half up. Two cases are built to land on both,
+and the testbench's ``rounding`` run plays them one after the other, each
+from a reset:
+
+* ``rounding`` sets ``FREQ_INIT`` to 100 table addresses a group, so that
+  groups 1 to 3 derotate with both table values off the axes. There the I or
+  Q part of every unrounded derotation ends in 0x8000 or 0x7FFF below the
+  shift by 16, and both parts of every unrounded conjugate product end in 16
+  or 15 below the shift by 5.
+* ``halving`` runs at zero frequency and drift, where every phase is 0 and a
+  derotated group is its group sum times 2047/65536. Candidate ``c`` puts one
+  butterfly of transform stage ``c / 8`` on one of eight boundaries: the I
+  or Q sum odd, which a halving bias of 0 rounds down, or even, which a bias
+  of 2 rounds up, or the I or Q rotation at 2048 modulo 4096, which a bias
+  of 2^11 - 1 rounds down, or at 2047, which 2^11 + 1 rounds up. Its
+  preamble peaks behind that butterfly, so the changed rounding reaches its
+  own report.
+
+Stages 4 and 5 rotate by 0 or a quarter turn, so their exact half needs a
+difference of 2048, which takes hop sums of about 16,400 in stage 4 and
+21,800 in stage 5. Before ``halving``, only ``config`` showed the rotation's
+I bias one unit low, and no case its Q bias. The model tests count every
+rounding point's hits on both sides of the half in the two cases, and check
+that each candidate's change alters its report.
+
+``make bench-rounding-bad`` patches each one-unit change into a copy of the
+RTL (``tests/cases/rounding_bad/``): the derotation and product biases one
+unit low and high, and the transform's sum and rotation biases for I and Q.
+The RTL holds the rotation's 2^11 in one constant with the corrections of
+its inverted sign rows (2 for I, 8192 for Q), so those constants move by one.
+The bench must fail every copy on a report beat of the ``rounding`` run, and
+it does: the derotation, product and sum changes in the ``rounding`` case,
+the rotation changes in the ``halving`` case.
+
+The saturation limits of ``sat12`` and ``sat19`` cannot be put on a boundary
+(see Unreachable limits). A group sum stays within 20,480 in magnitude, a
+derotated value within 905 and a product within 51,189, so a change of
+either limit is not visible at the ports.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

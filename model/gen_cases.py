@@ -1,6 +1,7 @@
 # Writes the test cases tests/cases/NAME.in and NAME.out, the reports coming from the model.
 # Usage: python3 model/gen_cases.py rewrites them all; the seeds are fixed, so the files are reproducible.
 
+import cmath
 import math
 import pathlib
 import random
@@ -464,7 +465,13 @@ def rounding_case():
     stream.write(model.REG_FREQ_INIT, ROUNDING_FREQ)
     # full loop gains, so that the measured angle reaches frequency and drift
     stream.write(model.REG_LOOP, loop_word(0, 0, 0))
+    first_repetition(stream, history)
+    stream.drain()
+    return stream
 
+
+def first_repetition(stream, history):
+    """Repetition 0 of a new occasion, with the group sums in history exact."""
     # one untagged beat, so that the tagged symbol starts the occasion
     stream.beats([tone_word(0, 0, 0, 0, 0)])
     for group in range(4):
@@ -477,6 +484,284 @@ def rounding_case():
                     words.append(tone_word(symbol_share(i, symbol), symbol_share(q, symbol),
                                            tone_bin, antenna, tag))
             stream.beats(words)
+
+
+# Halving case
+
+# Transform rounding biases: sum I, sum Q, rotation I, rotation Q
+TRANSFORM_BIASES = (1, 1, 1 << 11, 1 << 11)
+
+# One-unit changes as (bias, new value). Candidate c of the halving case
+# shows change c % 8 in stage c // 8.
+BIAS_CHANGES = ((0, 0), (0, 2), (1, 0), (1, 2), (2, 2047), (2, 2049), (3, 2047), (3, 2049))
+
+# Antenna 1 derotates groups 1 and 2 to exactly 32. Its products on the two
+# +-1 hops then equal its groups 0 and 3, which trim antenna 0's products to
+# the wanted sums by up to HALVING_TRIM.
+HALVING_UNIT = (32, 0)
+HALVING_TRIM = 640
+
+
+def twiddle(stage, index):
+    address = (16 * (index << stage)) % 1024
+    return model.COS_TABLE[address], model.SIN_TABLE[address]
+
+
+def transform_stage_biased(values, stage, biases=TRANSFORM_BIASES):
+    """model.transform_stage with the rounding biases as an argument."""
+    sum_i, sum_q, rotation_i, rotation_q = biases
+    half = 32 >> stage
+    result = list(values)
+    for base in range(0, model.TRANSFORM_POINTS, 2 * half):
+        for i in range(half):
+            ui, uq = values[base + i]
+            vi, vq = values[base + i + half]
+            di = ui - vi
+            dq = uq - vq
+            wc, ws = twiddle(stage, i)
+            result[base + i] = (model.saturate((ui + vi + sum_i) >> 1, 24),
+                                model.saturate((uq + vq + sum_q) >> 1, 24))
+            result[base + i + half] = (model.saturate((di * wc - dq * ws + rotation_i) >> 12, 24),
+                                       model.saturate((di * ws + dq * wc + rotation_q) >> 12, 24))
+    return result
+
+
+def transform_values(sums, stages, changed_stage=None, biases=TRANSFORM_BIASES):
+    """Values after the first stages, with other biases in one of them."""
+    values = model.transform_input(sums)
+    for stage in range(stages):
+        values = transform_stage_biased(
+            values, stage, biases if stage == changed_stage else TRANSFORM_BIASES)
+    return values
+
+
+def transform_report(sums, changed_stage=None, biases=TRANSFORM_BIASES):
+    """Peak bin, metric and angle, all that a report shows at full loop gains."""
+    values = transform_values(sums, 6, changed_stage, biases)
+    outputs = [values[model.bit_reverse6(m)] for m in range(model.TRANSFORM_POINTS)]
+    peak_bin, metric, _, peak = model.peak_search(outputs, 0)
+    return peak_bin, metric, model.cordic_angle(*peak)
+
+
+def rounding_step(bias):
+    return 2 if bias < 2 else 4096
+
+
+def boundary_residue(bias, value):
+    """Residue of the unrounded value at which a changed bias rounds otherwise."""
+    return -max(value, TRANSFORM_BIASES[bias]) % rounding_step(bias)
+
+
+def unrounded(u, v, stage, index, bias):
+    """The value that a bias rounds: u + v, or (u - v) times the twiddle."""
+    if bias < 2:
+        return u[bias] + v[bias]
+    di = u[0] - v[0]
+    dq = u[1] - v[1]
+    wc, ws = twiddle(stage, index)
+    return di * wc - dq * ws if bias == 2 else di * ws + dq * wc
+
+
+def halved(value, times):
+    """value after that many halvings, each rounded up."""
+    return -(-value >> times)
+
+
+# Boundary butterfly of a stage: upper and lower position, twiddle index.
+# Up to stage 3 its upper input is S+1 halved once a stage, and its lower
+# input is zero. Stage 4 takes S-1, halved likewise, as the lower input.
+# Stage 5 takes S+6 or S-6 as the upper input and half the sum of stage 4's
+# inputs as the lower one.
+
+def butterfly(stage):
+    if stage == 5:
+        return 0, 1, 0
+    return 1, 1 + (32 >> stage), 1
+
+
+def nearest_difference(difference, stage, index, bias, residue, radius):
+    """Difference nearest the given one whose rotation lands on residue."""
+    wc, ws = twiddle(stage, index)
+    factors = (wc, -ws) if bias == 2 else (ws, wc)
+    best = None
+    for solved in range(2):
+        other = 1 - solved
+        divisor = math.gcd(factors[solved], 4096)
+        period = 4096 // divisor
+        for offset in range(-radius, radius + 1):
+            trial = list(difference)
+            trial[other] += offset
+            rest = residue - factors[other] * trial[other]
+            if rest % divisor:
+                continue
+
+            # the solved part is fixed modulo period; take the value nearest the start
+            inverse = pow(factors[solved] // divisor, -1, period) if period > 1 else 0
+            value = rest // divisor * inverse % period
+            trial[solved] += (value - trial[solved]) % period
+            if trial[solved] - difference[solved] > period // 2:
+                trial[solved] -= period
+            distance = max(abs(trial[0] - difference[0]), abs(trial[1] - difference[1]))
+            if distance <= radius and (best is None or distance < best[0]):
+                best = (distance, tuple(trial))
+    return None if best is None else best[1]
+
+
+def on_boundary(sums, stage, bias, residue):
+    """Sums with S+1 (up to stage 3) or S-1 moved to put the butterfly on residue."""
+    plus = sums[1]
+    minus = sums[-1]
+    upper, _, index = butterfly(stage)
+    if stage <= 3:
+        u = tuple(halved(part, stage) for part in plus)
+        v = (0, 0)
+    elif stage == 4:
+        u = tuple(halved(part, 4) for part in plus)
+        v = tuple(halved(part, 4) for part in minus)
+    else:
+        u = transform_values([sums[hop] for hop in model.HOP_ORDER], 5)[upper]
+        v = tuple(halved(halved(p, 4) + halved(m, 4), 1) for p, m in zip(plus, minus))
+
+    if bias < 2:
+        flip = (u[bias] + v[bias] - residue) % 2
+        moving = u if stage <= 3 else v
+        moving = tuple(part + flip * (k == bias) for k, part in enumerate(moving))
+    else:
+        difference = nearest_difference((u[0] - v[0], u[1] - v[1]), stage, index, bias,
+                                        residue, 60 if stage <= 3 else 40)
+        if difference is None:
+            return None
+        moving = difference if stage <= 3 else (u[0] - difference[0], u[1] - difference[1])
+
+    moved = dict(sums)
+    if stage <= 3:
+        moved[1] = tuple(part << stage for part in moving)
+    elif stage == 4:
+        moved[-1] = tuple(part << 4 for part in moving)
+    else:
+        # S-1 whose halved sum with S+1 is exactly the lower input
+        moved[-1] = tuple((2 * part - halved(p, 4)) << 4 for part, p in zip(moving, plus))
+    return moved
+
+
+def antenna_chain(targets, source):
+    """Antenna 0's derotated groups, whose three products come near the targets."""
+    first, second, third = targets
+    for _ in range(60):
+        z1 = (300 + 605 * source.random()) * cmath.exp(2j * math.pi * source.random())
+        z0 = (32 * first / z1).conjugate()
+        z2 = 32 * second / z1.conjugate()
+        if abs(z2) < 1:
+            continue
+        z3 = 32 * third / z2.conjugate()
+        groups = [(round(z.real), round(z.imag)) for z in (z0, z1, z2, z3)]
+        if all(abs(part) <= HALVING_TRIM for group in groups for part in group):
+            return groups
+    return None
+
+
+def halving_candidate(candidate, source):
+    """Derotated groups of both antennas, and the hop sums they give."""
+    stage, change = divmod(candidate, 8)
+    bias, value = BIAS_CHANGES[change]
+    residue = boundary_residue(bias, value)
+    biases = list(TRANSFORM_BIASES)
+    biases[bias] = value
+    hops = model.tone_hops(model.candidate_tones(candidate % 12, 0))
+    upper, lower, index = butterfly(stage)
+    output = upper if bias < 2 else lower
+    half = 32 >> stage
+    first = output - output % half
+
+    for _ in range(1000):
+        # preamble peaking behind the rounded output
+        peak = model.bit_reverse6(first + int(source.random() * half))
+        amplitude = source.uniform(2000.0, 26000.0)
+        phase = 2 * math.pi * source.random()
+        wanted = {hop: amplitude * cmath.exp(1j * (phase - 2 * math.pi * hop * peak / 64))
+                  for hop in model.HOP_ORDER}
+
+        # Stages 4 and 5 rotate by 0 or 1/4 turn, so their exact half needs a
+        # difference of 2048, and the preamble is scaled to it.
+        if bias >= 2 and residue == 2048 and stage >= 4:
+            if stage == 4:
+                difference = (wanted[1] - wanted[-1]) / 16
+                along = difference.imag if bias == 2 else difference.real
+            else:
+                difference = (wanted[hops[1]] - wanted[1] - wanted[-1]) / 32
+                along = difference.real if bias == 2 else difference.imag
+            if abs(along) < 100:
+                continue
+            wanted = {hop: number * 2048 / abs(along) for hop, number in wanted.items()}
+
+        groups = antenna_chain([wanted[hops[0]], wanted[hops[1]] - complex(*HALVING_UNIT),
+                                wanted[hops[2]]], source)
+        if groups is None:
+            continue
+        products = [model.conjugate_product(groups[k], groups[k - 1]) for k in (1, 2, 3)]
+        sums = {hop: (round(number.real), round(number.imag)) for hop, number in wanted.items()}
+        sums[hops[1]] = (products[1][0] + HALVING_UNIT[0], products[1][1] + HALVING_UNIT[1])
+        sums[-hops[1]] = (0, 0)
+        sums = on_boundary(sums, stage, bias, residue)
+        if sums is None:
+            continue
+
+        trims = [(sums[hops[k]][0] - products[k][0], sums[hops[k]][1] - products[k][1])
+                 for k in (0, 2)]
+        if any(abs(part) > HALVING_TRIM for trim in trims for part in trim):
+            continue
+        ordered = [sums[hop] for hop in model.HOP_ORDER]
+        if transform_report(ordered) == transform_report(ordered, stage, biases):
+            continue
+
+        values = transform_values(ordered, stage)
+        if unrounded(values[upper], values[lower], stage, index, bias) % rounding_step(bias) \
+                != residue:
+            raise ValueError(f"halving candidate {candidate} is off its boundary")
+        trimming = [(trims[0][0], -trims[0][1]), HALVING_UNIT, HALVING_UNIT, trims[1]]
+        return (groups, trimming), ordered
+    raise ValueError(f"no groups found for halving candidate {candidate}")
+
+
+def group_value(derotated):
+    """Group sum nearest zero that derotates at phase 0 to the value."""
+    value = (derotated << 16) // 2047
+    while (value * 2047 + (1 << 15)) >> 16 < derotated:
+        value += 1
+    while (value * 2047 + (1 << 15)) >> 16 > derotated:
+        value -= 1
+    toward_zero = -1 if value > 0 else 1
+    while ((value + toward_zero) * 2047 + (1 << 15)) >> 16 == derotated:
+        value += toward_zero
+    if not -20480 <= value <= 20479:
+        raise ValueError(f"no group sum derotates to {derotated}")
+    return value
+
+
+def halving_case():
+    # Every phase stays 0 at zero frequency and drift, where the table holds
+    # 2047 and 0, so a derotated group is its group sum times 2047/65536.
+    # Candidate c puts the unrounded value of one butterfly of stage c // 8
+    # on the boundary of change c % 8, and the peak behind its output.
+    source = random.Random(1012)
+    history = {}
+    for candidate in range(48):
+        antennas, sums = halving_candidate(candidate, source)
+        tones = model.candidate_tones(candidate % 12, 0)
+        samples = []
+        for group in range(4):
+            tone_bin = 12 * (candidate // 12) + tones[group]
+            for antenna in range(2):
+                derotated = antennas[antenna][group]
+                history[(group, antenna, tone_bin)] = (group_value(derotated[0]),
+                                                       group_value(derotated[1]))
+            samples.append((history[(group, 0, tone_bin)], history[(group, 1, tone_bin)]))
+        if model.hop_sums(samples, [model.tone_hops(tones)], 0, 0, 0) != sums:
+            raise ValueError(f"halving candidate {candidate} gives other hop sums")
+
+    stream = Stream()
+    stream.write(model.REG_LOOP, loop_word(0, 0, 0))
+    first_repetition(stream, history)
     stream.drain()
     return stream
 
@@ -489,15 +774,19 @@ CASES = {
     "extreme": extreme_case,
     "startup": startup_case,
     "rounding": rounding_case,
+    "halving": halving_case,
 }
+
+
+HEADER = "# Generated by model/gen_cases.py; do not edit.\n"
 
 
 def case_files(name):
     """Text of NAME.in and NAME.out."""
     words = CASES[name]().words
     reports = model.run_stimulus(words)
-    stimulus = "".join(f"{word:016x}\n" for word in words)
-    expected = "".join(f"{beat:016x}\n" for beat in reports)
+    stimulus = HEADER + "".join(f"{word:016x}\n" for word in words)
+    expected = HEADER + "".join(f"{beat:016x}\n" for beat in reports)
     return stimulus, expected
 
 
@@ -507,8 +796,8 @@ def main():
         stimulus, expected = case_files(name)
         (CASE_DIR / f"{name}.in").write_text(stimulus)
         (CASE_DIR / f"{name}.out").write_text(expected)
-        print(f"{name}: {stimulus.count(chr(10))} stimulus lines, "
-              f"{expected.count(chr(10))} report beats")
+        print(f"{name}: {stimulus.count(chr(10)) - 1} stimulus words, "
+              f"{expected.count(chr(10)) - 1} report beats")
 
 
 if __name__ == "__main__":

@@ -539,4 +539,6 @@ def run_stimulus(words, detector=None):
 
 
 def read_words(path):
-    return [int(line, 16) for line in pathlib.Path(path).read_text().split()]
+    """Words of a case file, one a line, after its generator's comment line."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    return [int(line, 16) for line in lines if not line.startswith("#")]

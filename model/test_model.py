@@ -155,12 +155,12 @@ def test_wrong_table_entry_is_caught():
 
 
 def test_wrong_table_entry_changes_a_case(monkeypatch):
-    expected = (gen_cases.CASE_DIR / "startup.out").read_text().split()
+    expected = model.read_words(gen_cases.CASE_DIR / "startup.out")
     cosines = list(model.COS_TABLE)
     cosines[0] -= 1
     monkeypatch.setattr(model, "COS_TABLE", cosines)
     reports = model.run_stimulus(model.read_words(gen_cases.CASE_DIR / "startup.in"))
-    assert [f"{beat:016x}" for beat in reports] != expected
+    assert reports != expected
 
 
 def test_table_address_rounds_the_phase():
@@ -547,9 +547,24 @@ def test_case_files_are_current(name):
 
 
 def test_case_line_budget():
-    total = sum(len((gen_cases.CASE_DIR / f"{name}.in").read_text().split())
+    total = sum(len(model.read_words(gen_cases.CASE_DIR / f"{name}.in"))
                 for name in gen_cases.CASES)
-    assert total < 84000
+    assert total < 86000
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_case_files_name_their_generator(name):
+    for suffix in (".in", ".out"):
+        lines = (gen_cases.CASE_DIR / f"{name}{suffix}").read_text().splitlines()
+        assert lines[0] == gen_cases.HEADER.strip()
+        assert not any(line.startswith("#") for line in lines[1:])
+
+
+def test_case_file_without_a_word_is_refused(tmp_path):
+    path = tmp_path / "bad.in"
+    path.write_text(gen_cases.HEADER + "0000000000000001\nnot a word\n")
+    with pytest.raises(ValueError):
+        model.read_words(path)
 
 
 def test_workload_detects_present_candidates_only():
@@ -648,3 +663,133 @@ def test_rounding_case_sees_a_one_unit_bias_change(monkeypatch, derotation_bias,
                if reports[2 * candidate: 2 * candidate + 2]
                != expected[2 * candidate: 2 * candidate + 2]]
     assert changed
+
+
+# Rounding points of the lane and the transform
+
+# step and bias of each rounding point
+ROUNDING_POINTS = {"derotation": (1 << 16, 1 << 15), "product": (32, 16),
+                   "sum": (2, 1), "rotation": (4096, 1 << 11)}
+
+
+def boundary_counts(names):
+    """How often each rounding point lands on its exact half and just below it.
+
+    A bias one unit lower rounds the exact half down, and one unit higher
+    rounds the value just below it up.
+    """
+    counts = {}
+
+    def count(point, stage, part, value):
+        step, bias = ROUNDING_POINTS[point]
+        for side, residue in (("half", -bias % step), ("below", (-bias - 1) % step)):
+            key = (point, stage, part, side)
+            counts[key] = counts.get(key, 0) + (value % step == residue)
+
+    derotate = model.derotate
+    conjugate_product = model.conjugate_product
+    transform_stage = model.transform_stage
+
+    def counting_derotate(sample, cosine, sine):
+        yi, yq = sample
+        count("derotation", None, "I", yi * cosine + yq * sine)
+        count("derotation", None, "Q", yq * cosine - yi * sine)
+        return derotate(sample, cosine, sine)
+
+    def counting_product(current, previous):
+        count("product", None, "I", current[0] * previous[0] + current[1] * previous[1])
+        count("product", None, "Q", current[1] * previous[0] - current[0] * previous[1])
+        return conjugate_product(current, previous)
+
+    def counting_stage(values, stage):
+        half = 32 >> stage
+        for base in range(0, 64, 2 * half):
+            for i in range(half):
+                u = values[base + i]
+                v = values[base + i + half]
+                for bias, (point, part) in enumerate((("sum", "I"), ("sum", "Q"),
+                                                      ("rotation", "I"), ("rotation", "Q"))):
+                    count(point, stage, part, gen_cases.unrounded(u, v, stage, i, bias))
+        return transform_stage(values, stage)
+
+    model.derotate = counting_derotate
+    model.conjugate_product = counting_product
+    model.transform_stage = counting_stage
+    try:
+        for name in names:
+            model.run_stimulus(model.read_words(gen_cases.CASE_DIR / f"{name}.in"))
+    finally:
+        model.derotate = derotate
+        model.conjugate_product = conjugate_product
+        model.transform_stage = transform_stage
+    return counts
+
+
+def missed_boundaries(names):
+    counts = boundary_counts(names)
+    assert len(counts) == 2 * 2 * (2 + 2 * 6)
+    return [key for key, total in counts.items() if total == 0]
+
+
+def test_rounding_run_puts_every_rounding_point_on_its_boundaries():
+    # the bench's rounding run plays both cases
+    assert missed_boundaries(["rounding", "halving"]) == []
+
+
+def test_a_generated_signal_misses_boundaries():
+    missed = missed_boundaries(["startup"])
+    assert ("rotation", 0, "I", "half") in missed
+    assert ("derotation", None, "I", "half") in missed
+
+
+def test_biased_stage_matches_the_model():
+    source = random.Random(11)
+    for stage in range(6):
+        values = [(source.randint(-(1 << 22), 1 << 22), source.randint(-(1 << 22), 1 << 22))
+                  for _ in range(64)]
+        assert gen_cases.transform_stage_biased(values, stage) == model.transform_stage(
+            values, stage)
+
+
+def biased_in_one_stage(changed_stage, biases):
+    def transform_stage(values, stage):
+        return gen_cases.transform_stage_biased(
+            values, stage, biases if stage == changed_stage else gen_cases.TRANSFORM_BIASES)
+    return transform_stage
+
+
+@pytest.mark.parametrize("stage", range(6))
+@pytest.mark.parametrize("change", gen_cases.BIAS_CHANGES)
+def test_halving_case_sees_each_bias_change_in_each_stage(monkeypatch, stage, change):
+    words = model.read_words(gen_cases.CASE_DIR / "halving.in")
+    expected = model.read_words(gen_cases.CASE_DIR / "halving.out")
+    biases = list(gen_cases.TRANSFORM_BIASES)
+    biases[change[0]] = change[1]
+    monkeypatch.setattr(model, "transform_stage", biased_in_one_stage(stage, biases))
+    reports = model.run_stimulus(words)
+
+    # the candidate built for the change reports otherwise
+    candidate = 8 * stage + gen_cases.BIAS_CHANGES.index(change)
+    assert reports[2 * candidate: 2 * candidate + 2] != expected[2 * candidate: 2 * candidate + 2]
+
+
+@pytest.mark.parametrize("change", gen_cases.BIAS_CHANGES)
+def test_halving_case_sees_each_bias_change_in_every_stage(monkeypatch, change):
+    # as the RTL has it: one butterfly for all six stages
+    words = model.read_words(gen_cases.CASE_DIR / "halving.in")
+    expected = model.read_words(gen_cases.CASE_DIR / "halving.out")
+    biases = list(gen_cases.TRANSFORM_BIASES)
+    biases[change[0]] = change[1]
+    monkeypatch.setattr(model, "transform_stage",
+                        lambda values, stage: gen_cases.transform_stage_biased(values, stage, biases))
+    assert model.run_stimulus(words) != expected
+
+
+def test_lane_saturation_is_out_of_reach():
+    # Group sums lie within -20480 .. 20479 (see test_group_sum_rounding).
+    turn = max(abs(cosine) + abs(sine)
+               for cosine, sine in zip(model.COS_TABLE, model.SIN_TABLE))
+    derotated = (20480 * turn + (1 << 15)) >> 16
+    assert derotated == 905
+    assert derotated < 2047
+    assert (2 * derotated * derotated + 16) >> 5 < (1 << 18) - 1

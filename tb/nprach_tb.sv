@@ -815,26 +815,35 @@ module nprach_tb;
   endtask
 
   // Case files
-  task automatic load_case(string name);
+  // The first line names the generator, and every other line holds one word.
+  task automatic read_words(string path, ref logic [63:0] words [$]);
     int          file;
+    int          line_number;
+    string       line;
     logic [63:0] word;
+
+    words.delete();
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail({"cannot open ", path});
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      if (line.getc(0) == "#")
+        continue;
+      if ($sscanf(line, "%h", word) != 1)
+        fail($sformatf("%s line %0d holds no word", path, line_number));
+      words.push_back(word);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic load_case(string name);
     frame_t      state;
     int          repetitions;
 
-    stimulus.delete();
-    expected.delete();
-    file = $fopen({"tests/cases/", name, ".in"}, "r");
-    if (file == 0)
-      fail({"cannot open tests/cases/", name, ".in"});
-    while ($fscanf(file, "%h", word) == 1)
-      stimulus.push_back(word);
-    $fclose(file);
-    file = $fopen({"tests/cases/", name, ".out"}, "r");
-    if (file == 0)
-      fail({"cannot open tests/cases/", name, ".out"});
-    while ($fscanf(file, "%h", word) == 1)
-      expected.push_back(word);
-    $fclose(file);
+    read_words({"tests/cases/", name, ".in"}, stimulus);
+    read_words({"tests/cases/", name, ".out"}, expected);
 
     // The framing rules give the number of updates the case must produce
     state = frame_reset();
@@ -1526,7 +1535,10 @@ module nprach_tb;
       "config":       run_case("config", 1'b1, READY_RANDOM, 1'b1);
       "extreme":      run_case("extreme", 1'b1, READY_HIGH, 1'b0);
       "startup":      run_case("startup", 1'b1, READY_RANDOM, 1'b0);
-      "rounding":     run_case("rounding", 1'b0, READY_HIGH, 1'b0);
+      "rounding": begin
+        run_case("rounding", 1'b0, READY_HIGH, 1'b0);
+        run_case("halving", 1'b0, READY_HIGH, 1'b0);
+      end
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "both_resets":  run_both_resets();

@@ -174,6 +174,7 @@ Python 3 with pytest, and `patch`.
 | `make checks` | the project's own checks: scan shift, four-state reset, phase-loop slack, clock-path slew, TopMetal2 and the sequencer mutant proofs |
 | `make mutant-proofs` | proves that the two sequencer mutants which sign-off's proofs stop short on change no output (`tests/cases/mutants/`) |
 | `make kit-liberty` | a probe, not a check: times the final database with the kit's cell Liberty (0.1.4) and the flow platform's (0.1.3) at every corner in both modes, and fails only where a session fails or gives no figures |
+| `make bench-rounding-bad` | patches each one-unit change of a rounding bias in the lane and the transform into a copy of the sources (`tests/cases/rounding_bad/`) and passes only when the bench fails every copy on a report beat of its `rounding` run; outside `make test`, about 10 minutes at `SIGNOFF_CORES=4` |
 | `make checks-bad` | each of those checks on its spoiled input, passing only when the check fails there |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists, SPEF and both modes' SDC |
 | `make views-check` | reads the LEF and the slow Liberty back and checks every port and its edge |
