@@ -73,6 +73,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and `patch`.
 | `make signoff` | every stage to the GDS, the whole sign-off run with its record, the own checks and the hand-off views, failing if any of them fails |
 | `make views` | the hand-off views in `build/views/` from the final database |
 | `make checks`, `make checks-bad` | the own checks, and each of them on its spoiled input |
+| `make bench-rounding-bad` | each one-unit change of a rounding constant in the lane and the transform (`tests/cases/rounding_bad/`) on a copy of the sources, passing only when the bench fails every copy; outside `make test` |
 
 Results go to `build/`, which is not part of the repository.
 
