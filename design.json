@@ -5,6 +5,7 @@
     "rtl/nprach_reset_sync.sv",
     "rtl/nprach_clock_gate.sv",
     "rtl/nprach_pipe.sv",
+    "rtl/nprach_prefix_add.sv",
     "rtl/nprach_hist_mem.sv",
     "rtl/nprach_corr_mem.sv",
     "rtl/nprach_xform_mem.sv",

@@ -206,16 +206,12 @@ module nprach_drift_est (
   assign z_next = rotate_up ? z + cordic_angle(step) : z - cordic_angle(step);
 
   // Step adders for x (0) and y (1)
-  // Kogge-Stone carries with kept levels, as for the new frequency below. The
-  // negation in LOAD goes through the same adders as 0 + ~v + 1.
+  // The negation in LOAD goes through the same adders as 0 + ~v + 1.
   logic             negate;
   logic [1:0][25:0] step_first;
   logic [1:0][25:0] step_second;
   logic [1:0]       step_carry;
   logic [1:0][25:0] step_result;
-
-  (* keep *) logic [1:0][5:0][25:0] step_generate;
-  (* keep *) logic [1:0][5:0][25:0] step_propagate;
 
   assign negate = (state == LOAD);
 
@@ -227,25 +223,12 @@ module nprach_drift_est (
   assign step_carry[1]  = negate || rotate_up;
 
   for (genvar n = 0; n < 2; n++) begin : gen_step
-    assign step_propagate[n][0] = step_first[n] ^ step_second[n];
-    assign step_generate[n][0]  = (step_first[n] & step_second[n])
-                                  | {25'd0, step_propagate[n][0][0] & step_carry[n]};
-
-    for (genvar level = 0; level < 5; level++) begin : gen_prefix
-      for (genvar b = 0; b < 26; b++) begin : gen_bit
-        if (b >= (1 << level)) begin : gen_merge
-          assign step_generate[n][level+1][b] = step_generate[n][level][b]
-              | (step_propagate[n][level][b] & step_generate[n][level][b - (1 << level)]);
-          assign step_propagate[n][level+1][b] = step_propagate[n][level][b]
-              & step_propagate[n][level][b - (1 << level)];
-        end else begin : gen_pass
-          assign step_generate[n][level+1][b]  = step_generate[n][level][b];
-          assign step_propagate[n][level+1][b] = step_propagate[n][level][b];
-        end
-      end
-    end
-
-    assign step_result[n] = step_propagate[n][0] ^ {step_generate[n][5][24:0], step_carry[n]};
+    nprach_prefix_add #(.WIDTH(26)) u_add (
+      .a        (step_first[n]),
+      .b        (step_second[n]),
+      .carry_in (step_carry[n]),
+      .sum      (step_result[n])
+    );
   end
 
   always_ff @(posedge gclk) begin
@@ -302,9 +285,7 @@ module nprach_drift_est (
   end
 
   // The window slides by 3 + 2^gap_shift group periods
-  // The four terms go through two carry-save rows and Kogge-Stone carries.
-  // Every carry level is a kept net, so that ABC's area recovery does not fold
-  // them back into a ripple chain.
+  // The four terms go through two carry-save rows and a prefix adder.
   logic [23:0] drift_once;
   logic [23:0] drift_double;
   logic [23:0] drift_gap;
@@ -312,9 +293,7 @@ module nprach_drift_est (
   logic [23:0] partial_carry;
   logic [23:0] next_sum;
   logic [23:0] next_carry;
-
-  (* keep *) logic [5:0][23:0] next_generate;
-  (* keep *) logic [5:0][23:0] next_propagate;
+  logic [23:0] next_freq;
 
   assign drift_once   = rep_full ? drift_update : '0;
   assign drift_double = drift_once << 1;
@@ -329,22 +308,12 @@ module nprach_drift_est (
                           | (partial_sum[22:0] & drift_gap[22:0])
                           | (partial_carry[22:0] & drift_gap[22:0]), 1'b0};
 
-  assign next_generate[0]  = next_sum & next_carry;
-  assign next_propagate[0] = next_sum ^ next_carry;
-
-  for (genvar level = 0; level < 5; level++) begin : gen_prefix
-    for (genvar b = 0; b < 24; b++) begin : gen_bit
-      if (b >= (1 << level)) begin : gen_merge
-        assign next_generate[level+1][b] = next_generate[level][b]
-            | (next_propagate[level][b] & next_generate[level][b - (1 << level)]);
-        assign next_propagate[level+1][b] = next_propagate[level][b]
-            & next_propagate[level][b - (1 << level)];
-      end else begin : gen_pass
-        assign next_generate[level+1][b]  = next_generate[level][b];
-        assign next_propagate[level+1][b] = next_propagate[level][b];
-      end
-    end
-  end
+  nprach_prefix_add #(.WIDTH(24)) u_next_add (
+    .a        (next_sum),
+    .b        (next_carry),
+    .carry_in (1'b0),
+    .sum      (next_freq)
+  );
 
   // State and report beats
   assign st_cand = rp_data[62:57];
@@ -352,7 +321,7 @@ module nprach_drift_est (
 
   always_ff @(posedge gclk) begin
     if (state == ADVANCE) begin
-      st_freq <= next_propagate[0] ^ {next_generate[5][22:0], 1'b0};
+      st_freq <= next_freq;
     end
     if (take) begin
       rp_data <= {1'b0, pe_cand, rep_index, pe_detect, pe_bin, 7'd0, win_count, pe_metric};

@@ -410,14 +410,9 @@ module nprach_gather (
   assign operand_q = forward_2 ? sum_q_3 : acc_q_2;
 
   // Sums for I (0) and Q (1)
-  // Kogge-Stone carries with every level a kept net, so that ABC's area
-  // recovery does not fold them back into a ripple chain
   logic [1:0][18:0] add_first;
   logic [1:0][18:0] add_second;
   logic [1:0][18:0] add_result;
-
-  (* keep *) logic [1:0][5:0][18:0] add_generate;
-  (* keep *) logic [1:0][5:0][18:0] add_propagate;
 
   assign add_first[0]  = operand_i;
   assign add_second[0] = {{3{i_2[15]}}, i_2};
@@ -425,24 +420,12 @@ module nprach_gather (
   assign add_second[1] = {{3{q_2[15]}}, q_2};
 
   for (genvar n = 0; n < 2; n++) begin : gen_add
-    assign add_generate[n][0]  = add_first[n] & add_second[n];
-    assign add_propagate[n][0] = add_first[n] ^ add_second[n];
-
-    for (genvar level = 0; level < 5; level++) begin : gen_prefix
-      for (genvar b = 0; b < 19; b++) begin : gen_bit
-        if (b >= (1 << level)) begin : gen_merge
-          assign add_generate[n][level+1][b] = add_generate[n][level][b]
-              | (add_propagate[n][level][b] & add_generate[n][level][b - (1 << level)]);
-          assign add_propagate[n][level+1][b] = add_propagate[n][level][b]
-              & add_propagate[n][level][b - (1 << level)];
-        end else begin : gen_pass
-          assign add_generate[n][level+1][b]  = add_generate[n][level][b];
-          assign add_propagate[n][level+1][b] = add_propagate[n][level][b];
-        end
-      end
-    end
-
-    assign add_result[n] = add_propagate[n][0] ^ {add_generate[n][5][17:0], 1'b0};
+    nprach_prefix_add #(.WIDTH(19)) u_add (
+      .a        (add_first[n]),
+      .b        (add_second[n]),
+      .carry_in (1'b0),
+      .sum      (add_result[n])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -353,9 +353,7 @@ module nprach_lane #(
   // path goes through the other's adder.
   //
   // The phase takes its three inputs through one carry-save row, and both
-  // sums use Kogge-Stone carries whose levels are kept nets. Without the keep,
-  // ABC's area recovery folds the prefix tree back into a ripple chain about
-  // twice as deep.
+  // sums go through prefix adders.
   logic [23:0] freq_q;
   logic [23:0] phase_q;
   logic [23:0] freq_base;
@@ -363,11 +361,8 @@ module nprach_lane #(
   logic [23:0] freq_shifted;
   logic [23:0] phase_sum;
   logic [23:0] phase_carry;
-
-  (* keep *) logic [5:0][23:0] freq_generate;
-  (* keep *) logic [5:0][23:0] freq_propagate;
-  (* keep *) logic [5:0][23:0] phase_generate;
-  (* keep *) logic [5:0][23:0] phase_propagate;
+  logic [23:0] freq_next;
+  logic [23:0] phase_next;
 
   assign freq_base  = keep_q ? freq_q : '0;
   assign phase_base = keep_q ? phase_q : '0;
@@ -387,35 +382,23 @@ module nprach_lane #(
                         | (phase_base[22:0] & phase_step_q[22:0])
                         | (freq_shifted[22:0] & phase_step_q[22:0]), 1'b0};
 
-  // Prefix carries
-  assign freq_generate[0]   = freq_base & step_q;
-  assign freq_propagate[0]  = freq_base ^ step_q;
-  assign phase_generate[0]  = phase_sum & phase_carry;
-  assign phase_propagate[0] = phase_sum ^ phase_carry;
+  nprach_prefix_add #(.WIDTH(24)) u_freq_add (
+    .a        (freq_base),
+    .b        (step_q),
+    .carry_in (1'b0),
+    .sum      (freq_next)
+  );
 
-  for (genvar level = 0; level < 5; level++) begin : gen_prefix
-    for (genvar b = 0; b < 24; b++) begin : gen_bit
-      if (b >= (1 << level)) begin : gen_merge
-        assign freq_generate[level+1][b] = freq_generate[level][b]
-            | (freq_propagate[level][b] & freq_generate[level][b - (1 << level)]);
-        assign freq_propagate[level+1][b] = freq_propagate[level][b]
-            & freq_propagate[level][b - (1 << level)];
-        assign phase_generate[level+1][b] = phase_generate[level][b]
-            | (phase_propagate[level][b] & phase_generate[level][b - (1 << level)]);
-        assign phase_propagate[level+1][b] = phase_propagate[level][b]
-            & phase_propagate[level][b - (1 << level)];
-      end else begin : gen_pass
-        assign freq_generate[level+1][b]   = freq_generate[level][b];
-        assign freq_propagate[level+1][b]  = freq_propagate[level][b];
-        assign phase_generate[level+1][b]  = phase_generate[level][b];
-        assign phase_propagate[level+1][b] = phase_propagate[level][b];
-      end
-    end
-  end
+  nprach_prefix_add #(.WIDTH(24)) u_phase_add (
+    .a        (phase_sum),
+    .b        (phase_carry),
+    .carry_in (1'b0),
+    .sum      (phase_next)
+  );
 
   always_ff @(posedge gclk) begin
-    freq_q  <= freq_propagate[0] ^ {freq_generate[5][22:0], 1'b0};
-    phase_q <= phase_propagate[0] ^ {phase_generate[5][22:0], 1'b0};
+    freq_q  <= freq_next;
+    phase_q <= phase_next;
   end
 
   // Table address, delayed to meet the read data
@@ -485,40 +468,24 @@ module nprach_lane #(
   end
 
   // Derotation, second stage: sum, round and saturate to 12 bits
-  // The rounding goes in through one carry-save row, and the sum ends in
-  // Kogge-Stone carries with kept levels, like the phase loop.
+  // The rounding goes in through one carry-save row ahead of the prefix adder.
   logic [3:0][28:0]   rot_total;
   logic signed [11:0] z_i [2];
   logic signed [11:0] z_q [2];
   logic signed [11:0] prev_i [2];
   logic signed [11:0] prev_q [2];
 
-  (* keep *) logic [3:0][5:0][28:0] rot_generate;
-  (* keep *) logic [3:0][5:0][28:0] rot_propagate;
-
   for (genvar n = 0; n < 4; n++) begin : gen_rot_sum
     logic [57:0] row;
 
     assign row = carry_save(rot_partial[n], rot_carry[n], 29'd32768);
 
-    assign rot_generate[n][0]  = row[28:0] & row[57:29];
-    assign rot_propagate[n][0] = row[28:0] ^ row[57:29];
-
-    for (genvar level = 0; level < 5; level++) begin : gen_prefix
-      for (genvar b = 0; b < 29; b++) begin : gen_bit
-        if (b >= (1 << level)) begin : gen_merge
-          assign rot_generate[n][level+1][b] = rot_generate[n][level][b]
-              | (rot_propagate[n][level][b] & rot_generate[n][level][b - (1 << level)]);
-          assign rot_propagate[n][level+1][b] = rot_propagate[n][level][b]
-              & rot_propagate[n][level][b - (1 << level)];
-        end else begin : gen_pass
-          assign rot_generate[n][level+1][b]  = rot_generate[n][level][b];
-          assign rot_propagate[n][level+1][b] = rot_propagate[n][level][b];
-        end
-      end
-    end
-
-    assign rot_total[n] = rot_propagate[n][0] ^ {rot_generate[n][5][27:0], 1'b0};
+    nprach_prefix_add #(.WIDTH(29)) u_add (
+      .a        (row[28:0]),
+      .b        (row[57:29]),
+      .carry_in (1'b0),
+      .sum      (rot_total[n])
+    );
   end
 
   always_ff @(posedge gclk) begin
@@ -558,32 +525,17 @@ module nprach_lane #(
   logic signed [18:0] product_i [2];
   logic signed [18:0] product_q [2];
 
-  (* keep *) logic [3:0][5:0][24:0] conj_generate;
-  (* keep *) logic [3:0][5:0][24:0] conj_propagate;
-
   for (genvar n = 0; n < 4; n++) begin : gen_conj_sum
     logic [57:0] row;
 
     assign row = carry_save(29'(conj_partial[n]), 29'(conj_carry[n]), 29'd16);
 
-    assign conj_generate[n][0]  = row[24:0] & row[53:29];
-    assign conj_propagate[n][0] = row[24:0] ^ row[53:29];
-
-    for (genvar level = 0; level < 5; level++) begin : gen_prefix
-      for (genvar b = 0; b < 25; b++) begin : gen_bit
-        if (b >= (1 << level)) begin : gen_merge
-          assign conj_generate[n][level+1][b] = conj_generate[n][level][b]
-              | (conj_propagate[n][level][b] & conj_generate[n][level][b - (1 << level)]);
-          assign conj_propagate[n][level+1][b] = conj_propagate[n][level][b]
-              & conj_propagate[n][level][b - (1 << level)];
-        end else begin : gen_pass
-          assign conj_generate[n][level+1][b]  = conj_generate[n][level][b];
-          assign conj_propagate[n][level+1][b] = conj_propagate[n][level][b];
-        end
-      end
-    end
-
-    assign conj_total[n] = conj_propagate[n][0] ^ {conj_generate[n][5][23:0], 1'b0};
+    nprach_prefix_add #(.WIDTH(25)) u_add (
+      .a        (row[24:0]),
+      .b        (row[53:29]),
+      .carry_in (1'b0),
+      .sum      (conj_total[n])
+    );
   end
 
   always_ff @(posedge gclk) begin
@@ -596,21 +548,56 @@ module nprach_lane #(
   // Antenna sum
   // The two antennas are added a stage ahead and every hop sum has its own
   // adder, so the accumulate stage is one 24-bit add and the registered tag
-  // only picks which sum loads.
+  // only picks which sum loads. Both adds go through prefix adders, because
+  // synthesis maps a plain '+' here as a carry chain of 27 or 28 gates.
   logic signed [19:0] delta_i;
   logic signed [19:0] delta_q;
+  logic [19:0]        delta_next_i;
+  logic [19:0]        delta_next_q;
+
+  nprach_prefix_add #(.WIDTH(20)) u_delta_i (
+    .a        (20'(product_i[0])),
+    .b        (20'(product_i[1])),
+    .carry_in (1'b0),
+    .sum      (delta_next_i)
+  );
+
+  nprach_prefix_add #(.WIDTH(20)) u_delta_q (
+    .a        (20'(product_q[0])),
+    .b        (20'(product_q[1])),
+    .carry_in (1'b0),
+    .sum      (delta_next_q)
+  );
 
   always_ff @(posedge gclk) begin
-    delta_i <= 20'(product_i[0]) + 20'(product_i[1]);
-    delta_q <= 20'(product_q[0]) + 20'(product_q[1]);
+    delta_i <= delta_next_i;
+    delta_q <= delta_next_q;
   end
 
   // Hop sums
   sample_tag_t        sum_tag;
   logic [23:0]        sum_i [4];
   logic [23:0]        sum_q [4];
+  logic [23:0]        sum_next_i [4];
+  logic [23:0]        sum_next_q [4];
 
   assign sum_tag = tag_pipe[ACCUMULATE];
+
+  for (genvar h = 0; h < 4; h++) begin : gen_hop_sum
+    nprach_prefix_add #(.WIDTH(24)) u_sum_i (
+      .a        (sum_i[h]),
+      .b        (24'(delta_i)),
+      .carry_in (1'b0),
+      .sum      (sum_next_i[h])
+    );
+
+    nprach_prefix_add #(.WIDTH(24)) u_sum_q (
+      .a        (sum_q[h]),
+      .b        (24'(delta_q)),
+      .carry_in (1'b0),
+      .sum      (sum_next_q[h])
+    );
+  end
 
   always_ff @(posedge gclk) begin
     for (int h = 0; h < 4; h++) begin
@@ -618,8 +605,8 @@ module nprach_lane #(
         sum_i[h] <= '0;
         sum_q[h] <= '0;
       end else if (sum_tag.valid && sum_tag.pair && (sum_tag.hop == 2'(h))) begin
-        sum_i[h] <= sum_i[h] + 24'(delta_i);
-        sum_q[h] <= sum_q[h] + 24'(delta_q);
+        sum_i[h] <= sum_next_i[h];
+        sum_q[h] <= sum_next_q[h];
       end
     end
   end

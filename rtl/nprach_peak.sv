@@ -198,6 +198,7 @@ module nprach_peak (
   logic [WIDTH-1:0] merge_carry;
   logic [WIDTH-1:0] final_sum;
   logic [WIDTH-1:0] final_carry;
+  logic [WIDTH-1:0] power_next;
 
   assign merge_sum = part[0] ^ part[1] ^ part[2];
   assign merge_carry = ((part[0] & part[1]) | (part[0] & part[2]) | (part[1] & part[2])) << 1;
@@ -205,27 +206,12 @@ module nprach_peak (
   assign final_carry = ((merge_sum & merge_carry) | (merge_sum & part[3])
                        | (merge_carry & part[3])) << 1;
 
-  // Kogge-Stone carries, with every level a kept net so that ABC's area
-  // recovery does not fold them back into a ripple chain
-  (* keep *) logic [6:0][WIDTH-1:0] power_generate;
-  (* keep *) logic [6:0][WIDTH-1:0] power_propagate;
-
-  assign power_generate[0]  = final_sum & final_carry;
-  assign power_propagate[0] = final_sum ^ final_carry;
-
-  for (genvar level = 0; level < 6; level++) begin : gen_prefix
-    for (genvar b = 0; b < WIDTH; b++) begin : gen_bit
-      if (b >= (1 << level)) begin : gen_merge
-        assign power_generate[level+1][b] = power_generate[level][b]
-            | (power_propagate[level][b] & power_generate[level][b - (1 << level)]);
-        assign power_propagate[level+1][b] = power_propagate[level][b]
-            & power_propagate[level][b - (1 << level)];
-      end else begin : gen_pass
-        assign power_generate[level+1][b]  = power_generate[level][b];
-        assign power_propagate[level+1][b] = power_propagate[level][b];
-      end
-    end
-  end
+  nprach_prefix_add #(.WIDTH(WIDTH)) u_power_add (
+    .a        (final_sum),
+    .b        (final_carry),
+    .carry_in (1'b0),
+    .sum      (power_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,7 +227,7 @@ module nprach_peak (
     power_bin <= square_bin;
     power_i <= square_i;
     power_q <= square_q;
-    power <= power_propagate[0] ^ {power_generate[6][WIDTH-2:0], 1'b0};
+    power <= power_next;
   end
 
   // Running peak

@@ -401,15 +401,12 @@ module nprach_xform (
     .sin_val (table_sin)
   );
 
-  // di + dq as u_i + u_q + ~v_i + ~v_q + 2, through two carry-save rows and
-  // kept Kogge-Stone carries like the rotated sums below
+  // di + dq as u_i + u_q + ~v_i + ~v_q + 2, through two carry-save rows and a
+  // prefix adder like the rotated sums below
   logic [25:0] difference_row [4];
   logic [25:0] difference_sum;
   logic [25:0] difference_carry;
   logic [25:0] difference_total;
-
-  (* keep *) logic [5:0][25:0] difference_generate;
-  (* keep *) logic [5:0][25:0] difference_propagate;
 
   always_comb begin
     logic [25:0] partial_sum;
@@ -428,24 +425,12 @@ module nprach_xform (
                         | (partial_carry[24:0] & difference_row[3][24:0]), 1'b1};
   end
 
-  assign difference_generate[0]  = difference_sum & difference_carry;
-  assign difference_propagate[0] = difference_sum ^ difference_carry;
-
-  for (genvar level = 0; level < 5; level++) begin : gen_difference_prefix
-    for (genvar b = 0; b < 26; b++) begin : gen_bit
-      if (b >= (1 << level)) begin : gen_merge
-        assign difference_generate[level+1][b] = difference_generate[level][b]
-            | (difference_propagate[level][b] & difference_generate[level][b - (1 << level)]);
-        assign difference_propagate[level+1][b] = difference_propagate[level][b]
-            & difference_propagate[level][b - (1 << level)];
-      end else begin : gen_pass
-        assign difference_generate[level+1][b]  = difference_generate[level][b];
-        assign difference_propagate[level+1][b] = difference_propagate[level][b];
-      end
-    end
-  end
-
-  assign difference_total = difference_propagate[0] ^ {difference_generate[5][24:0], 1'b0};
+  nprach_prefix_add #(.WIDTH(26)) u_difference_add (
+    .a        (difference_sum),
+    .b        (difference_carry),
+    .carry_in (1'b0),
+    .sum      (difference_total)
+  );
 
   assign half_sum_i = 24'((25'(u_i) + 25'(v_i) + 25'sd1) >>> 1);
   assign half_sum_q = 24'((25'(u_q) + 25'(v_q) + 25'sd1) >>> 1);
@@ -532,22 +517,19 @@ module nprach_xform (
   // Rotation and rounding
   // The inverted sign rows leave out their +2^11 (k1) and +2^12 (k2, k3), and
   // -k3 is ~sum + ~carry + 2, so the constants add up to 2 for re and 2^13
-  // for im, with the rounding's 2^11. The prefix carries are kept nets, so
-  // that ABC's area recovery does not fold them into ripple chains.
+  // for im, with the rounding's 2^11.
   //
   // The lower output needs no saturation. Stage 0 has one zero input in every
   // pair and leaves at most sqrt(2) * 2^22 in magnitude, and no later stage
   // grows that by more than rounding.
   logic [1:0][35:0] rotated_sum;
   logic [1:0][35:0] rotated_carry;
+  logic [1:0][35:0] rotated_total;
   logic [71:0]      reduced_i;
   logic [71:0]      reduced_q;
   logic [23:0]      rounded_i;
   logic [23:0]      rounded_q;
   logic [47:0]      upper_4;
-
-  (* keep *) logic [1:0][6:0][35:0] rotated_generate;
-  (* keep *) logic [1:0][6:0][35:0] rotated_propagate;
 
   always_comb begin
     logic [71:0] partial_i;
@@ -566,28 +548,17 @@ module nprach_xform (
   assign rotated_carry[1] = reduced_q[71:36];
 
   for (genvar part = 0; part < 2; part++) begin : gen_rotated
-    assign rotated_generate[part][0]  = rotated_sum[part] & rotated_carry[part];
-    assign rotated_propagate[part][0] = rotated_sum[part] ^ rotated_carry[part];
-
-    for (genvar level = 0; level < 6; level++) begin : gen_prefix
-      for (genvar b = 0; b < 36; b++) begin : gen_bit
-        if (b >= (1 << level)) begin : gen_merge
-          assign rotated_generate[part][level+1][b] = rotated_generate[part][level][b]
-              | (rotated_propagate[part][level][b]
-                 & rotated_generate[part][level][b - (1 << level)]);
-          assign rotated_propagate[part][level+1][b] = rotated_propagate[part][level][b]
-              & rotated_propagate[part][level][b - (1 << level)];
-        end else begin : gen_pass
-          assign rotated_generate[part][level+1][b]  = rotated_generate[part][level][b];
-          assign rotated_propagate[part][level+1][b] = rotated_propagate[part][level][b];
-        end
-      end
-    end
+    nprach_prefix_add #(.WIDTH(36)) u_add (
+      .a        (rotated_sum[part]),
+      .b        (rotated_carry[part]),
+      .carry_in (1'b0),
+      .sum      (rotated_total[part])
+    );
   end
 
   always_ff @(posedge gclk) begin
-    rounded_i <= rotated_propagate[0][0][35:12] ^ rotated_generate[0][6][34:11];
-    rounded_q <= rotated_propagate[1][0][35:12] ^ rotated_generate[1][6][34:11];
+    rounded_i <= rotated_total[0][35:12];
+    rounded_q <= rotated_total[1][35:12];
     upper_4 <= upper_3;
   end
 
