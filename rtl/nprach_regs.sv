@@ -119,21 +119,22 @@ module nprach_regs (
   logic       format_error_seen;
   logic [7:0] rep_count;
   logic [31:0] update_count;
-  logic [31:0] count_carry;
+  logic [31:0] update_next;
   logic       clear_error;
 
   assign clear_error = write & (access_addr == ADDR_STATUS) & access_wdata[0];
 
-  // Update counter carries
-  // Synthesis built the 32-bit increment as a chain of about 20 gates, which
-  // missed the cycle after the clock tree. The carry into each bit is the AND
-  // of all bits below it, taken here as a prefix tree of five levels.
-  always_comb begin
-    count_carry = {update_count[30:0], 1'b1};
-    for (int span = 1; span < 32; span = span * 2) begin
-      count_carry = count_carry & ((count_carry << span) | ((32'd1 << span) - 32'd1));
-    end
-  end
+  // Update counter increment
+  // Synthesis folded the counter's prefix AND back into a ripple chain of
+  // 28 gates (flow run 033), so the increment is a kept prefix adder.
+  nprach_prefix_add #(
+    .WIDTH (32)
+  ) u_update_increment (
+    .a        (update_count),
+    .b        (32'd0),
+    .carry_in (1'b1),
+    .sum      (update_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,7 +153,7 @@ module nprach_regs (
         rep_count <= rep_count + 8'd1;
       end
       if (update_done) begin
-        update_count <= update_count ^ count_carry;
+        update_count <= update_next;
       end
     end
   end
