@@ -336,3 +336,23 @@ WNS, TNS and hold are sign-off's own.
      - not run
      - 1,782,064 (placed)
      - ``buf_1`` and ``buf_2`` barred in global placement: the gatherer's read into ``acc_i_2[11]`` +0.666 to +2.085 ns at placement, but the lane's product registers moved 800 um from its delta registers (-0.318 ns before repair at global route); reverted
+   * - 032
+     - ``715f728``, clean clone, 8 threads
+     - global route
+     - +0.012
+     - 0
+     - +0.048
+     - 0
+     - not run
+     - 1,839,863 (placed)
+     - four select copies in the gatherer, two register access stages, placer buffers removed: the gatherer's read left the worst paths (-0.349 ns before repair, on the lane); the access stages stayed at the west edge
+   * - 033
+     - ``2844108``, clean clone, 6 threads
+     - detailed placement
+     - +0.034
+     - 0
+     - not read
+     - not run
+     - not run
+     - 1,843,980 (placed)
+     - register access stage held at the midpoint: the decode went with it; the read data registers and the update counter's ripple chain were next
