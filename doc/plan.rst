@@ -844,7 +844,7 @@ RTL freeze
 
 The RTL is frozen at ``83f9270``, and so is the outline (see Frozen outline
 above, held in ``flow/settings.tcl``). The last changes before the freeze
-each came from a report, and so did the one change after it:
+each came from a report, and so did every change after it:
 
 .. list-table:: RTL changes before and after the freeze
    :header-rows: 1
@@ -874,6 +874,34 @@ each came from a report, and so did the one change after it:
        register), but the placer put the access registers at the west edge
        beside the port's core side, so the decode still spans about 2 mm in
        its cycle and the new stage has 3.97 ns to spare, an open point
+   * - ``9d084e7``, after the freeze
+     - the gatherer's one-hot entry select is held in four copies, one for
+       each group of bit slices (I and Q, low and high bits), kept apart in
+       synthesis, with no change of cycle
+     - the worst setup path of flow run 028 (-0.782 ns on the routed design
+       before the ECO stage, met only by useful skew): one select register
+       reached its entry's 38 bit slices, spread over about 1.1 mm, through
+       a buffer tree that took 1.8 ns of the cycle
+   * - ``49fbce9``, after the freeze, with the placement rule of ``2844108``
+       and ``127cbe9``
+     - a second access stage in the register file, so ``cfg_ack`` comes two
+       ``clk`` cycles later than before ``e619b56``; global placement holds
+       the second stage, the read data and the acknowledge register midway
+       between the west core edge and the correlation memory
+     - run 028's open point above. Left free, both stages and the decode
+       stayed at the west edge (flow run 032)
+   * - ``3a74e2c``, after the freeze
+     - one parallel-prefix adder module, ``nprach_prefix_add``, takes the
+       place of the five inline copies of ``b9c40cd``, and the lane's delta
+       (20 bits) and hop sums (24 bits) become prefix adders too
+     - the lane's delta and sum adders, mapped as carry chains of about 27
+       and 28 gates, were the lane's worst paths (+0.898 and +0.827 ns at
+       run 028's placement, -0.318 ns before repair at flow run 031's global
+       route, and -0.129 ns on run 028 under the kit's Liberty 0.1.4)
+   * - ``fa57788``, after the freeze
+     - the update counter's increment is the prefix adder module
+     - synthesis folded the prefix AND of ``83f9270`` into a ripple chain of
+       28 gates, the worst placed path of flow run 033 (+0.050 ns)
 
 From here on the RTL changes only for a finding of a report, a review or a
 failing test, and each such change is added to this table.
