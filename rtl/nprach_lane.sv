@@ -578,26 +578,32 @@ module nprach_lane #(
   sample_tag_t        sum_tag;
   logic [23:0]        sum_i [4];
   logic [23:0]        sum_q [4];
-  logic [23:0]        sum_next_i [4];
-  logic [23:0]        sum_next_q [4];
 
   assign sum_tag = tag_pipe[ACCUMULATE];
 
-  for (genvar h = 0; h < 4; h++) begin : gen_hop_sum
-    nprach_prefix_add #(.WIDTH(24)) u_sum_i (
-      .a        (sum_i[h]),
-      .b        (24'(delta_i)),
-      .carry_in (1'b0),
-      .sum      (sum_next_i[h])
-    );
+  // A sample adds to one hop sum only, so one adder each for I and Q takes
+  // the hop sum that the tag selects.
+  logic [23:0] hop_i;
+  logic [23:0] hop_q;
+  logic [23:0] hop_next_i;
+  logic [23:0] hop_next_q;
 
-    nprach_prefix_add #(.WIDTH(24)) u_sum_q (
-      .a        (sum_q[h]),
-      .b        (24'(delta_q)),
-      .carry_in (1'b0),
-      .sum      (sum_next_q[h])
-    );
-  end
+  assign hop_i = sum_i[sum_tag.hop];
+  assign hop_q = sum_q[sum_tag.hop];
+
+  nprach_prefix_add #(.WIDTH(24)) u_sum_i (
+    .a        (hop_i),
+    .b        (24'(delta_i)),
+    .carry_in (1'b0),
+    .sum      (hop_next_i)
+  );
+
+  nprach_prefix_add #(.WIDTH(24)) u_sum_q (
+    .a        (hop_q),
+    .b        (24'(delta_q)),
+    .carry_in (1'b0),
+    .sum      (hop_next_q)
+  );
 
   always_ff @(posedge gclk) begin
     for (int h = 0; h < 4; h++) begin
@@ -605,8 +611,8 @@ module nprach_lane #(
         sum_i[h] <= '0;
         sum_q[h] <= '0;
       end else if (sum_tag.valid && sum_tag.pair && (sum_tag.hop == 2'(h))) begin
-        sum_i[h] <= sum_next_i[h];
-        sum_q[h] <= sum_next_q[h];
+        sum_i[h] <= hop_next_i;
+        sum_q[h] <= hop_next_q;
       end
     end
   end
