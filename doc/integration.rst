@@ -358,8 +358,11 @@ sign-off run. Each file can also be made alone as its own target.
      - ``nprach_top.v``, ``nprach_top.pg.v``
      - ``make build/views/nprach_top.v`` (``flow/views_layout.tcl``)
    * - parasitics
-     - ``nprach_top.spef``
-     - ``make build/views/nprach_top.spef`` (``flow/views_layout.tcl``)
+     - ``nprach_top.spef`` (nominal), ``nprach_top_slow.spef`` and
+       ``nprach_top_fast.spef`` (capacitance scaled by 1.12 and 0.88, as the
+       final stage and sign-off read them)
+     - ``make build/views/nprach_top.spef`` and so on
+       (``flow/views_layout.tcl``)
    * - timing models
      - ``nprach_top_slow.lib``, ``nprach_top_typ.lib``,
        ``nprach_top_fast.lib``
@@ -367,28 +370,65 @@ sign-off run. Each file can also be made alone as its own target.
        (``flow/views_timing.tcl``)
    * - constraints
      - ``nprach_top_func.sdc``, ``nprach_top_shift.sdc``
-     - copied from the block's constraints by ``make views``
-   * - port check
+     - written by ``flow/views_sdc.tcl`` from the block's constraints on the
+       final database, as plain commands that need nothing beyond the
+       hand-off set
+   * - checks
      -
-     - ``make views-check`` reads the abstract and the slow model back and
-       checks every port and its edge
+     - ``make views-check``: every port on its edge in the abstract
+       (``views-ports``), the hand-off set timed alone against the final
+       stage (``views-sdc-check``) and the models against the routed block
+       (``views-model-check``)
 
 Timing models
 -------------
 
 The models are written by OpenSTA's ``write_timing_model`` from the final
-database, one corner to a session, at the slow, typical and fast corners, in
-functional mode. Each session reads that corner's Liberty of the cells and
-SRAMs, the single SPEF of the views (one extraction at nominal RC, read at
-every corner) and a copy of the functional constraints without
+database, one corner to a session, in functional mode: the slow model on the
+slow SPEF, the typical model on the nominal SPEF and the fast model on the
+fast SPEF. Each session reads a copy of the functional constraints without
 ``set_driving_cell``, because the model would otherwise count the driving
-cell of the clock ports into every arc.
+cell of the clock ports into every arc. ``make views-model-check`` reads
+each model back and holds every port of the abstract to its direction,
+capacitance and the arcs of its clock, and compares the arcs of the tone
+inputs, report outputs and register port with the routed block's own timing
+at the same corner, within the larger of 2% of the period and 5 ps.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints refer each port delay to the mean clock arrival
+at the block's registers, which a Tcl procedure of the sign-off command
+finds when they are read. The hand-off SDC writes every command out plainly
+and names, as each delay's reference, the register whose clock pin is
+nearest that mean, with the arrival at each corner in a comment. A single
+number would not serve both corners, because the mean arrival differs
+between them. The clocks are propagated, and every exception keeps its
+written reason. ``make views-sdc-check`` times the netlist, corner SPEF and
+hand-off SDC alone, in a fresh OpenSTA session, and compares the worst setup
+and hold overall and at each port group with the final stage's timing of the
+same database, in both modes at the slow and fast corners. The SDC names
+netlist registers, so it is written again whenever the netlist changes.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This part is kept for the hand-off checks, which compare the models with
-the block's own timing and are being added separately. Until they are in
-place it lists nothing beyond the mode. The models are written in
-functional mode only, and scan shift is described by the shift constraints
-alone.
+* Internal paths. Register-to-register and SRAM paths are not in any model,
+  so the block's internal setup and hold margins are not visible at the chip
+  level. They are signed off at block level.
+* Derates. The models are written without the 5% derates of the block's
+  constraints, and the chip's own derates apply to their arcs. At the slow
+  corner the derated block needs 0.21 to 0.24 ns more on the ``clk`` ports
+  than the model's arcs give (flow run 028).
+* Scan shift. No model describes the shift mode, which the shift constraints
+  cover. ``scan_en`` and ``scan_mode`` have no arcs, because they are held
+  constant in functional mode, ``scan_in`` has only a setup arc on its
+  chain's clock and ``scan_out`` a clock-to-output arc.
+* Resets. ``write_timing_model`` gives ``rst_n`` and ``cfg_rst_n`` setup
+  arcs, which the view script turns into recovery arcs. There is no removal
+  arc, because the functional constraints check no hold from the resets.
+* The earliest output. Only the latest clock-to-output is written, which
+  here differs from the earliest by under 0.1 ps without derates.
+* The input driver. The arcs assume an ideal input edge and not the
+  ``buf_4`` of the constraints, which accounts for most of the 37 ps (``clk``)
+  and 80 ps (``cfg_clk``) between model and block at the slow corner.
