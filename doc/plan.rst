@@ -1017,7 +1017,8 @@ Surviving mutants
 Sign-off's mutant check caught 26 of 30 mutants and 19 of 20 in control
 logic before the timing changes of the lane, transform, gatherer, estimator
 and peak detector, and 25 of 30 after them, because the draw moved, as on
-the RTL of ``e619b56`` with the same survivors (flow run 028). The
+the RTL of ``e619b56`` (flow run 028) and of ``6f748c4``, with the same
+survivors. The
 survivors change nothing at the ports under any legal
 stimulus, which directed runs with report stalls of every length from 1 to 48
 cycles and core resets at many points of an update confirmed:
