@@ -149,7 +149,7 @@ First review
        configuration sets the size ratio to 1.0 and the check holds the
        netlist to 64,000.
      - sign-off ``size``
-     - passes: 62,506 logic cells against the 64,000 ceiling (flow run 028); 62,888 once synthesis removes the logic that only the adders' kept nets held (flow runs 024 to 027); 64,353 before (flow runs 018 to 023)
+     - passes: 63,966 logic cells against the 64,000 ceiling (flow run 035, with the timing fixes after the freeze); 62,506 (flow run 028); 62,888 once synthesis removes the logic that only the adders' kept nets held (flow runs 024 to 027); 64,353 before (flow runs 018 to 023)
 
 Second review
 -------------

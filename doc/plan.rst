@@ -567,6 +567,35 @@ once ABC has mapped the netlist and removes whatever has no load
 (``flow/synth_clean.tcl``), and the check counts 62,888 logic cells (flow run
 024), twice the planned 32,000 but within the ceiling.
 
+The fixes after the freeze (see RTL freeze below) added cells for timing
+alone. Each figure below is the count of the synthesized netlist of
+``6f748c4`` less that of the same netlist with the one change taken out,
+except the lane's adders, which were measured on the RTL before the other
+changes:
+
+.. list-table:: Logic cells added for timing after the freeze
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - four copies of the gatherer's entry select (288 more select flops,
+       their enables and the read split in four)
+     - 1,275
+   * - the register file's second access stage (50 flops and their enables)
+     - 105
+   * - the update counter's prefix adder
+     - 138
+   * - the prefix adder module, with the lane's delta and one adder each for
+       I and Q in the hop sums
+     - 99
+   * - total, sign-off's count (flow run 035)
+     - 63,966 (62,506 in flow run 028)
+
+Synthesis maps the changes together differently from each alone, so the
+rows add to more than the difference of 1,460 cells. The count is now 34
+cells under the ceiling, which leaves no room for another prefix adder in
+the RTL.
+
 Unreachable limits
 ~~~~~~~~~~~~~~~~~~
 
