@@ -176,76 +176,66 @@ Open items
 ----------
 
 Mutant check
-  It stands at 25 of 30 since the timing changes of ``b9c40cd`` moved the
-  draw, and it is in ``signoff/pending`` as a fault of the command. All five
-  survivors are equivalent at the ports, as the design plan (Surviving
-  mutants) explains, so no test can show them. Sign-off stops each proof at
-  a fixed 20 s of processor time at any patience, though its help speaks of
-  about a minute and of patience scaling every time-out. Its own proof,
-  given 40 minutes on run 023's files, decides ``hop_raw`` after 80 s and
-  ``xf_more`` after 482 s, which would replace both. What the draw would put
-  in their place is not known. ``make mutant-proofs`` proves those two
+  It stands at 25 of 30 (19 of 20 in control logic) on the RTL of
+  ``6f748c4``, with the same five survivors as since ``b9c40cd``, and it is
+  in ``signoff/pending`` as a fault of the command. All five survivors are
+  equivalent at the ports, as the design plan (Surviving mutants) explains,
+  so no test can show them. Sign-off stops each proof at a fixed 20 s of
+  processor time at any patience, though its help speaks of about a minute
+  and of patience scaling every time-out. Its own proof, given 40 minutes on
+  run 023's files, decides ``hop_raw`` after 80 s and ``xf_more`` after
+  482 s, which would replace both. ``make mutant-proofs`` proves those two
   equivalent at the sequencer's outputs. The other three stay undecided.
+  The bench now puts every rounding point of the lane and the transform on
+  its boundary, and all twelve one-unit changes of their rounding constants
+  fail it (``make bench-rounding-bad``). The saturations ``sat12`` and
+  ``sat19`` never act (design plan, Unreachable limits), so no test can
+  show a change to them.
 
-Thin setup margin
-  Setup holds +0.054 ns (run 028), on the gatherer's single-cycle
-  accumulator read, which read -0.782 ns on the routed design and which the
-  ECO stage met with useful skew on two registers. Each of the 96 select
-  registers reaches 38 bit slices spread over about 1.5 mm, through a
-  buffer tree under the fanout limit of 8, and the read crowds global
-  routing between x = 1,100 and 2,100 um. Moving the select registers to
-  their loads after global placement made the read worse (runs 029 and 030,
-  reverted). The fix is the read split over two cycles, which was tried and
-  put off for the outline (design plan, RTL freeze), or a copy of each
-  select register for each group of bit slices. Neither has been made. Hold
-  is held at the ECO stage's margin of 0.05 ns and no more.
+Routed paths met with useful skew
+  The gatherer's read, the worst path of run 028, meets by 0.310 ns on the
+  routed design before the ECO stage and gets no useful skew (run 035). The
+  routed design's worst paths are now the lane's conjugate product rows
+  (``prev_q[0][15]`` to ``conj_carry[55]``, -0.616 ns) and the gatherer's
+  group rounding (``sum_i_3[2]`` to ``hist_wdata[47]``, -0.599 ns), with the
+  gatherer's done index and skid buffer close behind. The ECO stage's full
+  round left -0.434 ns, and its patch round met them with useful skew on 22
+  registers (39 clock buffers). The rounding ``(sum + 4) >> 3`` is a plain
+  19-bit addition that synthesis maps as a carry chain, and the conjugate
+  rows met at global route (+0.07 ns) and lost about 0.6 ns to detailed
+  routing. A prefix adder for the rounding is the fix at its cause. It has
+  not been made, because the netlist is 34 cells under the size ceiling.
 
-Small buffers from global placement
-  The worst path of run 028 starts with a ``sg13g2_buf_1`` (1.06 ns into
-  five loads) that global placement's timing mode inserted. 4,465 such
-  ``buf_1`` and 557 ``buf_2`` stay in the final design, since the placement
-  stage bars these sizes only for its own repair. Barring them in global
-  placement too (run 031) lifted the gatherer's read by 1.4 ns at placement
-  but moved the lane's product registers 800 um from its delta registers
-  and read worse at global route, so it was reverted. It waits for the
-  lane's delta adder (next item), whose chain then ran between registers
-  800 um apart.
-
-Lane adders as carry chains
-  The lane's two single-cycle adders after the products, ``delta`` (20
-  bits) and the ``sum`` accumulation (24 bits), are mapped as carry chains
-  of about 27 and 28 gates, not as the kept parallel-prefix adders of
-  ``b9c40cd``. They hold the lane's worst paths (+0.898 and +0.827 ns at run
-  028's placement, -0.318 ns at run 031's global route) and fail first under
-  the kit's newer Liberty (-0.129 ns on run 028). Prefix adders there are an
-  RTL change with these reports as its reason, and have not been made.
-
-Register access stage placed at the west edge
-  The register file's access stage of ``e619b56`` was placed at the west
-  edge beside the port's core side (run 028). The paths from it through the
-  decode and read select therefore still span about 2 mm in one cycle
-  (+0.195 ns), where the plan gives a path over about 1.2 mm one more stage,
-  and the new stage itself has 3.97 ns to spare. A placement rule that holds
-  the access registers with the configuration registers is the fix, and it
-  has not been made.
-
-Clock-path limit without repair
-  The clock-path limit of 0.3 ns was set after trials on run 019's
-  placement, against the worst pins that the tree stage leaves. Neither the
-  tree stage nor the ECO stage repairs a tree pin that goes over it, so a
-  later layout can miss it, which ``make signoff`` would then report.
-
-Liberty revision
+Kit Liberty revision
   The flow and sign-off read the platform's copy of the cell Liberty
   (revision 0.1.3). The kit's own copy is 0.1.4, with changed tables for 80
   of its 84 cells. ``make kit-liberty`` times the final database with both.
-  On run 028 it repeats sign-off's figures with 0.1.3 and reads -0.129 ns of
-  setup at 9 endpoints (a lane product, ``report_ready`` and the gatherer
-  read) and +0.023 ns of hold with 0.1.4.
+  On run 035 it repeats the final stage's figures with 0.1.3, and with
+  0.1.4 reads -0.151 ns of setup (TNS -0.650 ns) at 17 endpoints at the slow
+  corner in functional mode: the gatherer's group rounding (``hist_wdata[47]``
+  -0.151 ns, ``[46]`` -0.099 ns), the lane's cosine table
+  (``angle_pipe[0][11]`` to ``cos_antenna1[9]``, -0.097 ns), its conjugate
+  rows (-0.031 ns) and the gatherer's done index and skid buffer (-0.027 to
+  -0.003 ns). Hold is met at every corner in both modes (+0.023 ns fast),
+  and so is shift-mode setup. The paths are those of the item above.
 
-Repeated adders
-  The inline Kogge-Stone adders are repeated in five modules and could be
-  one module, which the RTL freeze now leaves for a reason from a report.
+Size margin
+  Sign-off counts 63,966 logic cells against the ceiling of 64,000 (design
+  plan, Size and lane count, with the cells that each timing fix added).
+  The review table's R15 holds the netlist to the ceiling itself, so a
+  further adder in the RTL needs cells found elsewhere first.
+
+Hold margin
+  Hold is held at the ECO stage's margin of 0.05 ns and no more (+0.051 ns
+  at the fast corner in run 035).
+
+Hand-off
+  The timing models leave out the block's 5% derates, internal paths and
+  the shift mode (integration notes, What the models leave out). The
+  hand-off SDC check compares the worst slack of each port group only. Scan
+  capture (``scan_mode`` 1, ``scan_en`` 0) has no constraints and is not
+  timed. The abstract's blockage stops 7.5 um short of the east die edge
+  and the abstract declares no ``SYMMETRY`` (integration notes).
 
 Own checks
 ----------

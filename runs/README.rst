@@ -356,3 +356,13 @@ WNS, TNS and hold are sign-off's own.
      - not run
      - 1,843,980 (placed)
      - register access stage held at the midpoint: the decode went with it; the read data registers and the update counter's ripple chain were next
+   * - 034
+     - ``fa57788``, clean clone beside the locked limits, 8 threads
+     - detailed placement (stopped)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - synthesis counted 65,409 logic cells, over the ceiling of 64,000, with a pair of prefix adders for each of the lane's four hop sums; stopped, and ``6f748c4`` gives the hop sums one adder each for I and Q

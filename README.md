@@ -9,54 +9,60 @@ arrival, frequency and drift of all 48 candidates once per repetition. It is
 one flat block on IHP SG13G2 with a 140 MHz core clock, one
 derotate-and-correlate lane and six SRAM macros.
 
-<img src="runs/028-regs-access-stage.png" width="640" alt="Routed layout, flow run 028">
+<img src="runs/035-release.png" width="640" alt="Routed layout, flow run 035">
 
-The design is **not signed off**. Every figure below comes from flow run
-028, which built commit `e619b56` with `make signoff` from a clean checkout
-and an empty build folder and ended in SIGNOFF OPEN. 27 checks passed, and
-the mutant check stands in `signoff/pending` as a fault of the command. The
-commits since then change no input of the flow stages.
+This is release 1.0 (tag `v1.0`). The design is **not signed off**. Flow
+run 035, the release run, built commit `6f748c4` with `make signoff` from a
+clean checkout and an empty build folder, beside the locked limits, and
+ended in SIGNOFF OPEN: @@CHECKS@@ checks passed, the lock among them, and
+the mutant check stands in `signoff/pending` as a fault of the command.
+Every figure below comes from that run. The commits since `6f748c4` change
+no input of the flow stages.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow corner | 7.14 ns period | +0.054 ns, TNS 0 | 028 |
-| hold, fast corner | met | +0.052 ns in both modes | 028 |
-| update time | at most 25,000 cycles | 15,914 cycles | 028, bench `workload` |
-| size | 64,000 logic cells at most | 62,506 | 028 |
-| outline | 4:1, 53% starting utilization | 3528.00 x 880.74 um, 52.51% | 028 |
-| static IR drop | 3% per rail | 0.066% VDD, 0.069% VSS | 028 |
-| phase-generator loop slack per lane, routed, slow corner | reported | lane 0, the only lane: +3.013 ns | 028, `make phase-loop` |
-| clock-pin slew, typical corner | 150 ps | 96.0 ps | 028 |
-| clock-path transition, every corner | 0.3 ns | 0.213 ns | 028, `make clock-slew` |
-| DRC, LVS, antennas | clean | clean | 028 |
-| coverage | 90% of lines and branches | 99.75% and 99.03% | 028 |
-| mutants | 26 of 30 | **25 of 30, open** | 028 |
+| setup, slow corner | 7.14 ns period | +0.107 ns, TNS 0 | 035 |
+| hold, fast corner | met | @@HOLD@@ | 035 |
+| update time | at most 25,000 cycles | 15,914 cycles | 035, bench `workload` |
+| size | 64,000 logic cells at most | 63,966 | 035 |
+| outline | 4:1, 53% starting utilization | 3528.00 x 880.74 um, 53.40% | 035 |
+| static IR drop | 3% per rail | @@IR@@ | 035 |
+| phase-generator loop slack per lane, routed, slow corner | reported | lane 0, the only lane: @@PHASE@@ | 035, `make phase-loop` |
+| clock-pin slew, typical corner | 150 ps | @@CLOCKPIN@@ | 035 |
+| clock-path transition, every corner | 0.3 ns | @@CLKSLEW@@ | 035, `make clock-slew` |
+| DRC, LVS, antennas | clean | @@DRC@@ | 035 |
+| coverage | 90% of lines and branches | @@COVERAGE@@ | 035 |
+| mutants | 26 of 30 | **25 of 30, open** | 035 |
+| hand-off set timed alone against the block | within 2% of the period or 5 ps | @@HANDOFF@@ | 035, `make views-check` |
 
 ## Closed and open
 
 The specification, the review table, the bit-exact model, the RTL (frozen at
-`83f9270` and changed once since, at `e619b56`, for a report), the testbench,
-the flow from synthesis to GDS with its ECO stage, and the hand-off views are
-closed. Every one of the project's own checks passes and is seen to fail on
-a spoiled input.
+`83f9270` and changed since only for reports, as the design plan's RTL
+freeze lists), the testbench, the flow from synthesis to GDS with its ECO
+stage, and the hand-off views with their checks are closed. Every one of the
+project's own checks passes and is seen to fail on a spoiled input.
 
 These items are open:
 
 - the mutant check, a fault of the command, with two survivors proved
   equivalent by `make mutant-proofs`
-- the thin setup margin on the gatherer's accumulator read
-- the small buffers that global placement leaves on the worst path
-- the lane's delta and sum adders, mapped as carry chains
-- the register access stage, placed at the west edge
-- the 0.3 ns clock-path limit, which no stage repairs
-- the flow's cell Liberty (0.1.3) against the kit's newer one (0.1.4)
-- the Kogge-Stone adders repeated in five modules
+- the routed design's worst paths, the lane's conjugate product rows and
+  the gatherer's group rounding (-0.616 and -0.599 ns before the ECO
+  stage), met only with useful skew on 22 registers
+- the kit's newer cell Liberty (0.1.4): setup -0.151 ns at 17 endpoints at
+  the slow corner on the gatherer's group rounding, the lane's cosine table
+  and conjugate rows and the gatherer's skid buffer, hold met (+0.023 ns)
+- 63,966 logic cells, 34 under the ceiling, which leaves no room for
+  another prefix adder in the RTL
+- hold at the ECO stage's margin of 0.05 ns and no more
 
 The sign-off status document (Mammoth-NPRACH sign-off status) gives every
 figure with its source, each open item with its figures and reason, and the
-own checks. The integration notes (Mammoth-NPRACH integration) give the
+own checks. The release notes (Mammoth-NPRACH release 1.0) list what the
+release holds. The integration notes (Mammoth-NPRACH integration) give the
 outline, pins, power grid, clocks, resets and scan for the chip team, and
 `runs/` holds the record of every flow run.
 
@@ -72,6 +78,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and `patch`.
 | `make test` | the test command that CI runs through `.ci/run`: model tests, sign-off of the sources, mutant proofs, the flow through global placement with its checks, and the early sign-off |
 | `make signoff` | every stage to the GDS, the whole sign-off run with its record, the own checks and the hand-off views, failing if any of them fails |
 | `make views` | the hand-off views in `build/views/` from the final database |
+| `make views-check` | every port on its edge, the hand-off set timed alone against the final stage, and the timing models against the routed block |
+| `make kit-liberty` | a probe: the final database timed with the kit's cell Liberty 0.1.4 and the flow's 0.1.3 |
 | `make checks`, `make checks-bad` | the own checks, and each of them on its spoiled input |
 | `make bench-rounding-bad` | each one-unit change of a rounding constant in the lane and the transform (`tests/cases/rounding_bad/`) on a copy of the sources, passing only when the bench fails every copy; outside `make test` |
 
