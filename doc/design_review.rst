@@ -140,7 +140,7 @@ First review
      - Parallel-prefix adders, the load merged into the select, the loop's
        registers placed together.
      - placed and routed slack per lane
-     - passes: routed +3.013 ns at the slow corner (flow run 028; +2.668 ns on the frozen RTL in runs 025 and 027, +2.876 ns in runs 022 and 023)
+     - passes: routed +2.991 ns at the slow corner (flow run 035; +3.013 ns in run 028; +2.668 ns on the frozen RTL in runs 025 and 027, +2.876 ns in runs 022 and 023)
    * - R15
      - Sign-off lets the netlist hold 1.5 times ``cells``, so 64,000 admits
        96,000 logic cells.

@@ -4,9 +4,8 @@ Mammoth-NPRACH integration
 Mammoth-NPRACH is the NPRACH preamble detector of the NB-IoT base-station
 baseband, hardened flat on IHP SG13G2 with a 140 MHz core clock and six SRAM
 macros. The baseband ASIC holds two instances, one per track sector. Every
-figure here names the flow run it comes from. For now that is flow run 028,
-the last full ``make signoff``, and the figures will be brought to a later
-run when one replaces it. Port and register behaviour is in the interface
+figure here names the flow run it comes from, flow run 035, the release run
+of release 1.0. Port and register behaviour is in the interface
 document (Mammoth-NPRACH interface).
 
 Outline and orientation
@@ -14,7 +13,7 @@ Outline and orientation
 
 The block is a 4:1 rectangle, frozen with the RTL.
 
-.. list-table:: Outline (flow run 028)
+.. list-table:: Outline (flow run 035)
    :header-rows: 1
 
    * - item
@@ -46,7 +45,7 @@ Every signal pin sits on the die edge. The positions below are pin centres
 along the edge in R0, with x counted from the west edge and y from the south
 edge. The exact shapes are in the abstract.
 
-.. list-table:: Pin map by edge (flow run 028)
+.. list-table:: Pin map by edge (flow run 035)
    :header-rows: 1
 
    * - edge
@@ -86,7 +85,7 @@ edge. The exact shapes are in the abstract.
      -
 
 That makes 213 signal pins, all found on their edges in the abstract and the
-slow timing model of flow run 028 by ``make views-check``. The supply pins
+slow timing model of flow run 035 by ``make views-check``. The supply pins
 are the TopMetal1 straps below. Every output comes straight from a flop. The
 functional constraints leave the chip 2.9 ns on each tone port, 3.2 ns on
 each report port and 10 ns on each register-port signal, as input and output
@@ -101,7 +100,7 @@ Standard cells sit on Metal1 rails, and Metal5 stripes over the SRAMs carry
 their supply up. The block's supply pins are its TopMetal1 straps, and
 nothing is drawn on TopMetal2.
 
-.. list-table:: TopMetal1 straps (flow run 028)
+.. list-table:: TopMetal1 straps (flow run 035)
    :header-rows: 1
 
    * - net
@@ -125,31 +124,30 @@ are supply pins like the others.
 The chip's TopMetal2 grid must cross the block east-west, with VDD and VSS
 straps alternating and each net's straps at most 75.6 um apart, and drop a
 TopVia2 wherever a TopMetal2 strap crosses a TopMetal1 strap of its own net.
-Sign-off's IR run in flow run 028 assumed exactly such a grid. In R0 block
+Sign-off's IR run in flow run 035 assumed exactly such a grid. In R0 block
 coordinates it fed VSS at y = 26.46 + 75.6 k (k = 0 to 11) and VDD at
-y = 64.26 + 75.6 k (k = 0 to 10), with an ideal source at each crossing, 556
+y = 64.26 + 75.6 k (k = 0 to 10), with an ideal source at each crossing, 568
 VSS and 513 VDD feed points in all (``signoff/nprach.sources.toml``, written by
-``scripts/gen_power_sources.py``). The list has no point on the easternmost
-VSS strap (x = 3504.18 um), so the run had 12 VSS sources fewer than such a
-grid gives, which can only raise the computed drop. A mirrored instance
-needs the same lines mirrored. A chip grid with wider spacing was not
-analysed, and the IR run must then be repeated with its own feed points.
+``scripts/gen_power_sources.py``). A mirrored instance needs the same lines
+mirrored. A chip grid with wider spacing was not analysed, and the IR run
+must then be repeated with its own feed points.
 
-.. list-table:: Static IR drop on the workload (flow run 028)
+.. list-table:: Static IR drop on the workload (flow run 035)
    :header-rows: 1
 
    * - net
      - drop
      - share of the specification's 3% limit
    * - VDD
-     - 0.066% (0.795 mV)
-     - 2.2%
+     - 0.11% (1.30 mV)
+     - 3.6%
    * - VSS
-     - 0.069% (0.823 mV)
-     - 2.3%
+     - 0.08% (1.00 mV)
+     - 2.8%
 
-The drop was computed at the workload's power of 68.26 mW at the typical
-corner (flow run 028).
+The drop was computed at the workload's power of 75.12 mW at the typical
+corner (flow run 035). A chip that shares the 3% between its own grid and
+the block's can give the block as little as about 4% of it.
 
 Clocks
 ------
@@ -170,7 +168,7 @@ constraints' 5% derates. They use the same extraction of the final layout as
 the hand-off SPEF, one at nominal RC, and the constraints' driving cell
 (``sg13g2_buf_4``) at the clock port. ``make clock-report`` measures them.
 
-.. list-table:: Insertion delay and skew, functional mode (flow run 028)
+.. list-table:: Insertion delay and skew, functional mode (flow run 035)
    :header-rows: 1
 
    * - clock, corner
@@ -180,62 +178,63 @@ the hand-off SPEF, one at nominal RC, and the constraints' driving cell
      - max (ns)
      - skew (ns)
    * - ``clk``, slow
-     - 9,758 registers
-     - 2.389
-     - 2.673
-     - 3.149
-     - 0.760
+     - 10,096 registers
+     - 2.272
+     - 2.611
+     - 3.398
+     - 1.126
    * - ``clk``, slow
      - 6 SRAMs
-     - 1.788
-     - 1.841
-     - 1.907
-     - 0.119
+     - 1.542
+     - 1.673
+     - 1.727
+     - 0.185
    * - ``clk``, slow
-     - all 9,764
-     - 1.788
-     - 2.673
-     - 3.149
-     - 1.361
+     - all 10,102
+     - 1.542
+     - 2.611
+     - 3.398
+     - 1.856
    * - ``clk``, fast
-     - 9,758 registers
-     - 1.116
-     - 1.271
-     - 1.522
-     - 0.406
+     - 10,096 registers
+     - 1.092
+     - 1.238
+     - 1.591
+     - 0.499
    * - ``clk``, fast
      - 6 SRAMs
-     - 0.836
-     - 0.862
-     - 0.923
-     - 0.088
+     - 0.779
+     - 0.813
+     - 0.847
+     - 0.068
    * - ``clk``, fast
-     - all 9,764
-     - 0.836
-     - 1.271
-     - 1.522
-     - 0.687
+     - all 10,102
+     - 0.779
+     - 1.238
+     - 1.591
+     - 0.813
    * - ``cfg_clk``, slow
      - 91 registers
-     - 0.465
-     - 0.469
-     - 0.476
-     - 0.011
+     - 0.442
+     - 0.449
+     - 0.454
+     - 0.012
    * - ``cfg_clk``, fast
      - 91 registers
-     - 0.202
-     - 0.206
-     - 0.210
-     - 0.008
+     - 0.191
+     - 0.197
+     - 0.201
+     - 0.010
 
 The slow corner is 1.08 V and 125 C, the fast one 1.32 V and -40 C (SRAMs
--55 C). In flow run 028 the latest ``clk`` pins (3.07 to 3.15 ns at the slow
-corner) are eight gatherer registers that the ECO stage moved onto buffers
-of their own for clock-pin slew, and the accumulator register that it
-delayed for setup. Sign-off reads slightly different arrivals, because it
-scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the
-fast one. It gives the mean ``cfg_clk`` arrival at the port registers of
-flow run 028 as 0.479 ns slow and 0.202 ns fast.
+-55 C). In flow run 035 the latest ``clk`` pins (up to 3.398 ns at the slow
+corner) are the 22 registers that the ECO stage delayed for setup (the
+lane's conjugate product rows and the gatherer's group rounding, done index
+and skid buffer), and the earliest SRAM clock is the transform memory's.
+Sign-off reads slightly different arrivals, because it scales the extracted
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. It gives
+the mean ``cfg_clk`` arrival at the port registers of flow run 035 as
+0.457 ns slow and 0.194 ns fast.
 
 Resets
 ------
@@ -275,7 +274,7 @@ The block has eight scan chains that hold all of its 9,849 flops. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock
 domain.
 
-.. list-table:: Scan chains (flow run 028)
+.. list-table:: Scan chains (flow run 035)
    :header-rows: 1
 
    * - chains
@@ -283,13 +282,13 @@ domain.
      - flops each
    * - 0 to 6
      - ``clk``
-     - 1,394
+     - 1,442 or 1,443
    * - 7
      - ``cfg_clk``
      - 91
 
 Shift runs at 25 MHz on both clocks. ``scan_en`` also drives the test enable
-of every clock gate, so every gate is open in shift. In flow run 028,
+of every clock gate, so every gate is open in shift. In flow run 035,
 ``make scan-sim`` shifted 256 bits through each chain of the final netlist
 with none wrong.
 
@@ -325,10 +324,10 @@ floorplan stage stops if any of these ties is missing.
 Keep-outs and halos
 -------------------
 
-The abstract of flow run 028 blocks Metal1 to TopMetal1 over the whole
+The abstract of flow run 035 blocks Metal1 to TopMetal1 over the whole
 height of the block from x = 0 to 3520.47 um, which leaves the last 7.5 um
 at the east edge empty on every layer. TopMetal2 is left entirely to the
-chip, and in flow run 028 the GDS has no shape on it (``make topmetal2``).
+chip, and in flow run 035 the GDS has no shape on it (``make topmetal2``).
 The project defines no halo outside the outline.
 
 Inside the block each SRAM has a 40 um halo with no cells, and the 100 um
@@ -418,8 +417,8 @@ What the models leave out
   level. They are signed off at block level.
 * Derates. The models are written without the 5% derates of the block's
   constraints, and the chip's own derates apply to their arcs. At the slow
-  corner the derated block needs 0.21 to 0.24 ns more on the ``clk`` ports
-  than the model's arcs give (flow run 028).
+  corner the derated block needs 0.19 to 0.24 ns more on the ``clk`` ports
+  than the model's arcs give (flow run 035).
 * Scan shift. No model describes the shift mode, which the shift constraints
   cover. ``scan_en`` and ``scan_mode`` have no arcs, because they are held
   constant in functional mode, ``scan_in`` has only a setup arc on its
@@ -430,5 +429,5 @@ What the models leave out
 * The earliest output. Only the latest clock-to-output is written, which
   here differs from the earliest by under 0.1 ps without derates.
 * The input driver. The arcs assume an ideal input edge and not the
-  ``buf_4`` of the constraints, which accounts for most of the 37 ps (``clk``)
-  and 80 ps (``cfg_clk``) between model and block at the slow corner.
+  ``buf_4`` of the constraints, which accounts for most of the 41 ps (``clk``)
+  and 64 ps (``cfg_clk``) between model and block at the slow corner.

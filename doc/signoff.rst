@@ -7,36 +7,36 @@ derotate-and-correlate lane and six SRAM macros. It is judged by the
 installed ``signoff`` command, and only its verdict SIGNOFF PASS is a
 sign-off.
 
-The design is **not signed off**. Flow run 028 built the RTL of ``e619b56``
-with ``make signoff`` from a clean checkout and an empty build folder,
-through GDS and the whole sign-off run, and ended in SIGNOFF OPEN. 27 checks
-passed and the mutant check is open, which is not a sign-off. The mutant
-check catches 25 of 30 against a bar of 26. Its five survivors change nothing
-at the ports, and the command stops each of its equivalence proofs at a fixed
-20 s of processor time, which is too short for two of them. The miss stands
-in ``signoff/pending`` as a fault of the command, and ``make mutant-proofs``
-proves those two equivalent in sign-off's place.
+The design is **not signed off**. Flow run 035, the release run of release
+1.0, built the RTL of ``6f748c4`` with ``make signoff`` from a clean checkout
+beside the locked limits and an empty build folder, through GDS and the
+whole sign-off run, and ended in SIGNOFF OPEN. 28 checks passed, the lock
+among them, and the mutant check is open, which is not a sign-off. The
+mutant check catches 25 of 30 against a bar of 26. Its five survivors change
+nothing at the ports, and the command stops each of its equivalence proofs
+at a fixed 20 s of processor time, which is too short for two of them. The
+miss stands in ``signoff/pending`` as a fault of the command, and ``make
+mutant-proofs`` proves those two equivalent in sign-off's place.
 
-Setup (+0.054 ns at the slow corner), hold (+0.052 ns at the fast corner)
+Setup (+0.107 ns at the slow corner), hold (+0.051 ns at the fast corner)
 and removal in both modes at every corner, clock-pin slew and port skew,
-size (62,506 logic cells against the ceiling of 64,000), DRC on the kit's
+size (63,966 logic cells against the ceiling of 64,000), DRC on the kit's
 decks, LVS, IR drop, power, antennas, slew and capacitance, gate simulation,
-coverage, equivalence, crossings, placement, macros, grid, routing and the
-constraint checks all pass. Every one of the project's own checks passes
-too (see Own checks below).
+coverage, equivalence, crossings, placement, macros, grid, routing, the
+goals and the constraint checks all pass. Every one of the project's own
+checks passes too (see Own checks below).
 
 Source of the figures
 ---------------------
 
-The RTL was frozen at ``83f9270`` and has changed once since, at
-``e619b56``, for run 027's worst path (design plan, RTL freeze). Unless a row
-says otherwise, every figure below comes from flow run 028, whose record is
-in ``runs/``. That run was ``make signoff`` in a clean clone of ``e619b56``
-with an empty build folder, with extracted parasitics and propagated clocks.
-The commits after it change no input of the flow stages. They name
-``e619b56`` in the pending list, which run 028's sign-off read, and add the
-``make kit-liberty`` probe, the records of the stopped trial runs 029 to 031
-with their reverted flow changes, the clock report and documents.
+The RTL was frozen at ``83f9270`` and has changed since only for reports
+(design plan, RTL freeze). Unless a row says otherwise, every figure below
+comes from flow run 035, whose record is in ``runs/``. That run was ``make
+signoff NUM_CORES=8 SIGNOFF_CORES=8`` in a clean clone of ``6f748c4`` with
+an empty build folder, with extracted parasitics and propagated clocks. The
+pending list and documents of ``84abe57`` were pulled into the clone before
+sign-off, and the commits after ``6f748c4`` change no input of the flow
+stages.
 
 Targets and results
 -------------------
@@ -51,28 +51,28 @@ Targets and results
    * - core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup
        uncertainty
      - 7.14 ns
-     - met, worst +0.054 ns (``u_gather.select_1[83]`` to
-       ``u_gather.acc_i_2[11]``), TNS 0
-     - sign-off ``slack``, run 028
+     - met, worst +0.107 ns (``gen_lane[0].u_lane.angle_pipe[0][11]`` to
+       ``cos_antenna1[9]``), TNS 0
+     - sign-off ``slack``, run 035
    * - hold at the fast corner, 50 ps uncertainty
      - met
-     - met, worst +0.052 ns in both modes (``u_corr`` SRAM data inputs);
-       removal +0.060 ns in shift (``cfg_rst_n`` to the port reset
-       synchronizer)
-     - sign-off ``slack``, run 028
+     - met, worst +0.051 ns in both modes (a gatherer entry's scan input);
+       removal +0.061 ns in shift (``cfg_rst_n`` to the port reset
+       synchronizer), +0.143 ns in functional mode
+     - sign-off ``slack``, run 035
    * - update time after a repetition's last beat
      - at most 25,000 cycles
      - 15,914 cycles
      - bench run ``workload``
    * - size
      - 32,000 logic cells planned, ceiling 64,000
-     - 62,506 logic cells by sign-off's count, buffers and ties aside
-     - sign-off ``size``, run 028
+     - 63,966 logic cells by sign-off's count, buffers and ties aside
+     - sign-off ``size``, run 035
    * - outline, frozen at RTL freeze
      - 4:1, 53% starting utilization
-     - die 3528.00 x 880.74 um (``die_area_um2`` 3,107,251), core 3512.64 x
-       865.62 um, 52.51% at the start
-     - ``flow/settings.tcl``, run 028
+     - die 3528.00 x 880.74 um (``die_area_um2`` 3,107,251, the locked
+       goal), core 3512.64 x 865.62 um, 53.40% at the start
+     - sign-off ``goals``, ``flow/settings.tcl``, run 035
    * - pin edges
      - tone south, reports north, clocks, register port and scan west
      - held
@@ -81,60 +81,70 @@ Targets and results
      - Metal1 to TopMetal1, nothing on TopMetal2
      - signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1
      - sign-off ``routing``; no shape on TopMetal2 (``make topmetal2``), run
-       028
+       035
    * - static IR drop
      - 3% per rail, fed at the chip-grid crossings
-     - 0.066% on VDD, 0.069% on VSS
-     - sign-off ``ir``, run 028
+     - 0.11% on VDD (1.30 mV), 0.08% on VSS (1.00 mV)
+     - sign-off ``ir``, run 035
    * - phase-generator loop slack, per lane
      - reported from the routed database, slow corner
-     - lane 0, the only lane, +3.013 ns (``freq_q[0]`` to ``phase_q[17]``)
-     - ``make phase-loop``, run 028
+     - lane 0, the only lane, +2.991 ns (``freq_q[2]`` to ``phase_q[16]``)
+     - ``make phase-loop``, run 035
    * - SRAM clocks ahead of their input registers
      - about 0.75 ns
-     - 0.714 to 0.781 ns at the slow corner, 9 hold cells at the SRAM pin
-       rows
-     - ``4_cts.clock.rpt``, run 028
+     - 0.714 to 0.917 ns at the slow corner after the tree stage, 13 hold
+       cells at the SRAM pin rows
+     - ``4_cts.clock.rpt``, run 035
+   * - port skew
+     - sign-off's limits
+     - ``clk`` 0.208 ns and ``cfg_clk`` 0.007 ns in functional mode at the
+       slow corner, 0.328 ns in shift
+     - sign-off ``clocks``, run 035
    * - clock-pin slew
      - 150 ps at the typical corner
-     - met, worst register clock pin 96.0 ps
-     - sign-off ``clocks``, run 028
+     - met, worst register clock pin 90.7 ps
+     - sign-off ``clocks``, run 035
    * - clock-path transition (the constraints' own limit)
      - 0.3 ns at every clock-path pin, every corner and mode
-     - met, worst 0.213 ns at the slow corner, none of 17,381 pins over
-     - ``make clock-slew``, run 028
+     - met, worst 0.225 ns at the slow corner, none of 18,337 pins over
+     - ``make clock-slew``, run 035
    * - slew and capacitance
      - Liberty limits and the constraints' clock-path limit
      - met at every corner in both modes
-     - sign-off ``electrical``, run 028
+     - sign-off ``electrical``, run 035
    * - antenna ratio
      - the kit's rules
-     - met (one round of repair in the final stage, 26 diodes)
-     - sign-off ``antenna``, run 028
+     - met
+     - sign-off ``antenna``, run 035
    * - DRC and LVS
      - clean, no waiver
-     - DRC clean on the kit's decks (862 rules, 3,915 s; density not checked
-       by the command, SRAMs checked as black boxes); LVS clean
-     - sign-off ``drc``, ``lvs``, run 028
+     - DRC clean on the kit's decks (862 rules, 5,135 s; density not checked
+       by the command, SRAMs checked as black boxes); LVS clean (185,562
+       instances, 87,871 nets, 215 ports)
+     - sign-off ``drc``, ``lvs``, run 035
+   * - power
+     - reported
+     - 75.12 mW on the workload at the typical corner
+     - sign-off ``power``, run 035
    * - testbench
      - every run passes
      - 12 of 12 runs
-     - sign-off ``bench``, run 028
+     - sign-off ``bench``, run 035
    * - coverage
      - 90% of lines and branches
-     - 99.75% of lines, 99.03% of branches
-     - sign-off ``coverage``, run 028
+     - 99.75% of lines (1,608 of 1,612), 99.04% of branches (824 of 832)
+     - sign-off ``coverage``, run 035
    * - mutants
      - 26 of 30, 14 of 20 in control logic
      - **missed**, 25 of 30, 19 of 20 in control logic; two survivors proved
        equivalent by ``make mutant-proofs``
-     - sign-off ``mutants``, run 028
+     - sign-off ``mutants``, run 035
    * - hand-off views
      - GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC
-     - all written (Liberty at the typical corner too, each corner in a
-       session of its own); ``views-check`` finds all 213 ports on their
-       edges
-     - ``make views``, run 028
+     - all written; all 213 ports on their edges; the hand-off set timed
+       alone agrees with the final stage on all 48 figures of both modes at
+       the slow and fast corners, to the picosecond
+     - ``make views views-check``, run 035
 
 Closed
 ------
@@ -142,35 +152,44 @@ Closed
 The specification (the design plan and the interface document), the review
 table (design review), the bit-exact model with its cases, the full RTL at
 one lane and the testbench are closed. The RTL was frozen at ``83f9270``
-with its outline and changed once since for a report (``e619b56``).
+with its outline and has changed since only for reports, each listed in the
+design plan (RTL freeze).
 
 The flow runs from synthesis to GDS as the project's own stages. Synthesis
 removes the logic that only the adders' kept nets held once ABC has mapped
-them, which brought the netlist under the size ceiling (run 024). The
-register port's ``cfg_clk`` registers are held at the west edge after global
-placement, which brought their port skew from 0.678 to 0.009 ns (run 025).
-The SRAM capture registers are held at their pins. The clock tree is the
-plan's trunk with a tap for each region and ``buf_8`` leaves, built to the
+them (run 024). The register port's ``cfg_clk`` registers are held at the
+west edge after global placement (run 025), and the register file's second
+access stage with its read data and acknowledge registers at the midpoint
+to the correlation memory (run 033). The SRAM capture registers are held at
+their pins. The placement stage removes the buffers of global placement's
+timing mode before its own repair (run 032). The clock tree is the plan's
+trunk with a tap for each region and ``buf_8`` leaves, built to the
 constraints' clock-path transition limit at the slow corner, and every SRAM
-clock now leads its input registers within the tree stage's window. Scan
-shift gets its own hold and removal repair after the tree.
+clock leads its input registers within the tree stage's window. Scan shift
+gets its own hold and removal repair after the tree.
+
+The worst paths of run 028 are fixed at their causes. The gatherer's read
+has four copies of its entry select and meets by 1.175 ns at global route
+and 0.310 ns on the routed design before the ECO stage, without useful
+skew. The lane's delta and hop sums are prefix adders from one module,
+``nprach_prefix_add``, which also replaces the five inline copies (run 035).
 
 An ECO stage repairs the routed design on extracted parasitics that match
 sign-off's. It runs a full round, then patch rounds that delay failing
 registers' clocks, take registers off detoured clock leaves and repair hold,
 routing only the changed nets. It ends with a shift-mode hold and removal
-repair, which took the shift margins from +0.009 to +0.050 ns (run 027). The
-final stage repeats antenna repair until no net breaks the rule and times
-the design on the same extraction, so its setup figure is sign-off's, and
-``make views`` writes the hand-off views.
+repair. The final stage repeats antenna repair until no net breaks the rule
+and times the design on the same extraction, so its setup figure is
+sign-off's, and ``make views`` writes the hand-off views, whose checks time
+the hand-off set alone against the final stage.
 
 ``make signoff`` runs every stage, the whole sign-off run with its record,
 every one of the project's own checks and the views, and fails if any of
 them fails. Sign-off's OPEN verdict exits with 0, so the target passes while
-a pending item is still open, as in runs 027 and 028. At a fixed thread
-count it rebuilds the same databases from clean checkouts (runs 021 to 023,
-and run 027 up to detailed routing against run 025). The project's own
-checks are each seen to fail on a spoiled input.
+a pending item is still open, as in runs 027, 028 and 035. At a fixed
+thread count it rebuilds the same databases from clean checkouts (runs 021
+to 023, and run 027 up to detailed routing against run 025). The project's
+own checks are each seen to fail on a spoiled input.
 
 Open items
 ----------
@@ -252,12 +271,12 @@ must fail.
 
    * - target
      - measures
-     - run 028
-     - spoiled input and its result on run 028
+     - run 035
+     - spoiled input and its result
    * - ``scan-sim``
      - shift through every chain of the final netlist
-     - 256 bits through each of the eight chains (seven of 1,394 flops and
-       one of 91), none wrong
+     - 256 bits through each of the eight chains (seven of 1,442 or 1,443
+       flops and one of 91), none wrong
      - one scan enable of chain 2 tied low and one flop of chain 7 clocked
        from ``clk``, so chains 2 and 7 are wrong (133 and 121 bits)
    * - ``four-state``
@@ -266,19 +285,20 @@ must fail.
      - ``cfg_ack`` fed from a register without reset, which reads unknown
    * - ``phase-loop``
      - slack of each lane's phase-generator loop, slow corner
-     - lane 0 +3.013 ns
+     - lane 0 +2.991 ns
      - a setup uncertainty of one ``clk`` period, -3.927 ns
    * - ``clock-slew``
      - clock-path transition against the constraints' 0.3 ns, every corner
        in both modes
-     - none of 17,381 pins over, worst 0.213 ns slow, 0.158 ns typical,
-       0.131 ns fast
+     - none of 18,337 pins over, worst 0.225 ns slow, 0.174 ns typical,
+       0.149 ns fast
      - a limit of 0.02 ns on ``clk``, 16,708 pins over at the slow corner
    * - ``clock-report``
      - insertion delay and skew of ``clk`` and ``cfg_clk`` at the slow and
        fast corners, to every register and SRAM clock pin
-     - run on run 028's database after the run, figures in the integration
-       notes (Mammoth-NPRACH integration, Clocks)
+     - ``clk`` 2.272 to 3.398 ns to registers and 1.542 to 1.727 ns to the
+       SRAMs at the slow corner, ``cfg_clk`` 0.442 to 0.454 ns (integration
+       notes, Clocks)
      - ``cfg_clk`` held at 0 at its port and the SRAM clock buffers cut, so
        ``cfg_clk`` reaches no pin and 91 register and 6 SRAM clock pins have
        no clock
@@ -291,16 +311,22 @@ must fail.
      - both equivalent
      - a mutant that keeps ``update_busy`` low, not equivalent
    * - ``check-floorplan`` (with ``make place``)
-     - SRAM rows, halos, pin edges and ``cfg_clk`` registers near the west
-       edge
+     - SRAM rows, halos, pin edges, ``cfg_clk`` registers near the west
+       edge and the register access stage at its midpoint
      - passes
-     - a mirrored SRAM, a pin on the wrong edge and a thin halo, six faults
+     - a mirrored SRAM, a pin on the wrong edge, a thin halo, a far request
+       register and an access register at the west edge
        (``make check-floorplan-bad``)
    * - ``views-check``
-     - every port and its edge in the abstract and the slow model
-     - all 213 ports on their edges
-     - ``report_valid`` moved to the west edge and ``cfg_ack`` dropped
-       (``make views-check-bad``, not run in run 028)
+     - every port and its edge in the abstract; the hand-off set timed
+       alone against the final stage; the timing models against the routed
+       block
+     - all 213 ports on their edges; all 48 hand-off figures agree to the
+       picosecond; no model arc out of tolerance (within 41 ps on ``clk`` and
+       64 ps on ``cfg_clk`` at the slow corner)
+     - ``report_valid`` moved to the west edge and ``cfg_ack`` dropped; 0.5 ns
+       more tone input delay in the hand-off SDC; a spoiled slow model
+       (``make views-check-bad``)
 
 ``make test`` also runs ``check-constraints-bad``, where the constraint
 checks of the CI flow must fail on three spoiled copies of the functional

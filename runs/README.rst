@@ -366,3 +366,13 @@ WNS, TNS and hold are sign-off's own.
      - not run
      - not read
      - synthesis counted 65,409 logic cells, over the ceiling of 64,000, with a pair of prefix adders for each of the lane's four hop sums; stopped, and ``6f748c4`` gives the hop sums one adder each for I and Q
+   * - 035
+     - ``6f748c4`` (documents of ``84abe57``), clean clone beside the locked limits, 8 threads
+     - sign-off, release 1.0
+     - +0.107
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,952,741
+     - select copies, second access stage held at the midpoint, placer buffers removed, one prefix adder module: the gatherer's read +0.310 ns routed before the ECO stage, SIGNOFF OPEN with 28 passed and only the mutant check open; worst routed paths met with useful skew on 22 registers

@@ -14,7 +14,7 @@ derotate-and-correlate lane and six SRAM macros.
 This is release 1.0 (tag `v1.0`). The design is **not signed off**. Flow
 run 035, the release run, built commit `6f748c4` with `make signoff` from a
 clean checkout and an empty build folder, beside the locked limits, and
-ended in SIGNOFF OPEN: @@CHECKS@@ checks passed, the lock among them, and
+ended in SIGNOFF OPEN: 28 checks passed, the lock among them, and
 the mutant check stands in `signoff/pending` as a fault of the command.
 Every figure below comes from that run. The commits since `6f748c4` change
 no input of the flow stages.
@@ -24,18 +24,18 @@ no input of the flow stages.
 | target | specification | measured | run |
 |---|---|---|---|
 | setup, slow corner | 7.14 ns period | +0.107 ns, TNS 0 | 035 |
-| hold, fast corner | met | @@HOLD@@ | 035 |
+| hold, fast corner | met | +0.051 ns in both modes; removal +0.061 ns in shift | 035 |
 | update time | at most 25,000 cycles | 15,914 cycles | 035, bench `workload` |
 | size | 64,000 logic cells at most | 63,966 | 035 |
 | outline | 4:1, 53% starting utilization | 3528.00 x 880.74 um, 53.40% | 035 |
-| static IR drop | 3% per rail | @@IR@@ | 035 |
-| phase-generator loop slack per lane, routed, slow corner | reported | lane 0, the only lane: @@PHASE@@ | 035, `make phase-loop` |
-| clock-pin slew, typical corner | 150 ps | @@CLOCKPIN@@ | 035 |
-| clock-path transition, every corner | 0.3 ns | @@CLKSLEW@@ | 035, `make clock-slew` |
-| DRC, LVS, antennas | clean | @@DRC@@ | 035 |
-| coverage | 90% of lines and branches | @@COVERAGE@@ | 035 |
+| static IR drop | 3% per rail | 0.11% VDD, 0.08% VSS | 035 |
+| phase-generator loop slack per lane, routed, slow corner | reported | lane 0, the only lane: +2.991 ns | 035, `make phase-loop` |
+| clock-pin slew, typical corner | 150 ps | 90.7 ps | 035 |
+| clock-path transition, every corner | 0.3 ns | 0.225 ns at the slow corner | 035, `make clock-slew` |
+| DRC, LVS, antennas | clean | clean | 035 |
+| coverage | 90% of lines and branches | 99.75% and 99.04% | 035 |
 | mutants | 26 of 30 | **25 of 30, open** | 035 |
-| hand-off set timed alone against the block | within 2% of the period or 5 ps | @@HANDOFF@@ | 035, `make views-check` |
+| hand-off set timed alone against the block | within 2% of the period or 5 ps | all 48 figures of both modes agree to the picosecond | 035, `make views-check` |
 
 ## Closed and open
 
