@@ -690,8 +690,8 @@ moves one net at a time along the chain above the register nearest the
 SRAM's clock pin. Where the window falls between two neighbouring nets, it
 stays on the one nearer 0.775 ns. Legalization then moves the SRAM buffers
 by enough to shift a lead by up to 0.2 ns, so the taps are set once more
-after it. In flow run 028 the six leads were 0.714 to 0.781 ns, with 9
-hold cells at the SRAM pin rows (0.736 to 0.843 ns and 11 cells in runs 025
+after it. In flow run 035 the six leads were 0.714 to 0.917 ns, with 13
+hold cells at the SRAM pin rows (0.714 to 0.781 ns and 9 cells in run 028, 0.736 to 0.843 ns and 11 cells in runs 025
 and 027, 0.725 to 0.863 ns and 12 cells in run 021, 54 cells in run 020 with leads of 0.567 to 0.757 ns). The tree stage also gives every gate enable that comes from over 100 um away a
 ``buf_8`` at its driver, because timing repair does not work on the path into
 a gate's enable.
@@ -732,8 +732,8 @@ corner. Three steps keep the tree inside these limits:
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 
-In flow run 028 the worst clock-path pin read 0.213 ns at the slow corner
-(0.238 ns in runs 025 and 027, 0.226 ns in runs 022 to 024, 0.208 ns in run
+In flow run 035 the worst clock-path pin read 0.225 ns at the slow corner
+(0.213 ns in run 028, 0.238 ns in runs 025 and 027, 0.226 ns in runs 022 to 024, 0.208 ns in run
 020), at the input of a gatherer gate's tree buffer.
 
 Floorplan
