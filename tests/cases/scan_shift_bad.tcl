@@ -3,20 +3,36 @@
 read_db $::env(BAD_IN)
 set block [ord::get_db_block]
 
-# The flop that a chain reaches after some steps, through buffers
+# The flop that a chain reaches after some steps
+# From each flop's output the next scan input is searched breadth first
+# through buffers and delay cells, because the output also feeds the
+# function through buffer trees of its own.
+proc next_flop {net} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$pin eq "SCD"} { return [$iterm getInst] }
+      if {$pin eq "A" && ([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return ""
+}
+
 proc flop_on_chain {block chain steps} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   for {set step 0} {$step <= $steps} {incr step} {
-    set flop ""
-    while {$flop eq ""} {
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} { set flop [$iterm getInst] }
-        if {$pin eq "A" && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-          set next [[[$iterm getInst] findITerm X] getNet]
-        }
-      }
-      if {$flop eq ""} { set net $next }
+    set flop [next_flop $net]
+    if {$flop eq ""} {
+      error "scan_shift_bad: chain $chain ends after $step steps"
     }
     set net [[$flop findITerm Q] getNet]
   }
