@@ -278,7 +278,7 @@ must fail.
      - 256 bits through each of the eight chains (seven of 1,442 or 1,443
        flops and one of 91), none wrong
      - one scan enable of chain 2 tied low and one flop of chain 7 clocked
-       from ``clk``, so chains 2 and 7 are wrong (133 and 121 bits)
+       from ``clk``, so chains 2 and 7 are wrong (125 and 129 bits on run 035)
    * - ``four-state``
      - unknowns at the ports after the resets, in the RTL
      - none of 1,030 samples unknown
@@ -286,13 +286,13 @@ must fail.
    * - ``phase-loop``
      - slack of each lane's phase-generator loop, slow corner
      - lane 0 +2.991 ns
-     - a setup uncertainty of one ``clk`` period, -3.927 ns
+     - a setup uncertainty of one ``clk`` period, -3.949 ns
    * - ``clock-slew``
      - clock-path transition against the constraints' 0.3 ns, every corner
        in both modes
      - none of 18,337 pins over, worst 0.225 ns slow, 0.174 ns typical,
        0.149 ns fast
-     - a limit of 0.02 ns on ``clk``, 16,708 pins over at the slow corner
+     - a limit of 0.02 ns on ``clk``, 17,506 pins over at the slow corner
    * - ``clock-report``
      - insertion delay and skew of ``clk`` and ``cfg_clk`` at the slow and
        fast corners, to every register and SRAM clock pin
@@ -315,7 +315,7 @@ must fail.
        edge and the register access stage at its midpoint
      - passes
      - a mirrored SRAM, a pin on the wrong edge, a thin halo, a far request
-       register and an access register at the west edge
+       register and an access register at the west edge, seven faults
        (``make check-floorplan-bad``)
    * - ``views-check``
      - every port and its edge in the abstract; the hand-off set timed

@@ -5,7 +5,9 @@ Run 035: closure of the worst paths at their causes, and release 1.0
 placed beside the locked limits, with an empty build folder. The pending
 list and documents of ``84abe57``, which change no flow input, were pulled
 into the clone during global placement, so sign-off read them. This run is
-the release run of release 1.0.
+the release run of release 1.0. ``make signoff`` returned 0 after 15,008 s
+(250 minutes), with the sign-off run, every own check and the views and
+their checks.
 
 Run 034 (``fa57788``, same clone layout) was stopped in the placement stage:
 its synthesis counted 65,409 logic cells against the ceiling of 64,000,
@@ -240,6 +242,25 @@ The kit's cell Liberty 0.1.4 (``make kit-liberty``, after the run) reads
 -0.151 ns of setup at 17 endpoints at the slow corner in functional mode
 (gatherer rounding, lane cosine table and conjugate rows, gatherer done
 index and skid buffer) and +0.023 ns of hold at the fast corner.
+
+After the run, ``make -k checks-bad`` on its database showed every own
+check failing on its spoiled input (four-state 1,737 of 1,749 samples
+unknown, phase loop -3.949 ns, 17,506 clock-path pins over a 0.02 ns limit,
+the lost clock and SRAM clocks reported, 8 TopMetal2 shapes and two TM2.bR
+places, a mutant proof not equivalent), except that the scan check's
+spoiling script never ended. It walked chain 2 from each flop's output
+through any buffer, and on this layout it followed a functional buffer tree
+round the same net. It now searches breadth first through buffers and
+delay cells and ends with an error where a chain stops (``62252d0``), and
+``make scan-sim-bad`` then reads chains 2 and 7 wrong by 125 and 129 bits.
+The floorplan check, run by hand on the placed database and its spoiled
+copy, passes on the first and reports seven faults on the second, the
+access register at the west edge among them. ``make check-floorplan-bad
+NUM_CORES=4`` in the run's clone was stopped, because the stage hash
+includes the thread count and it began to rebuild synthesis and the
+floorplan. It rewrote ``1_synth.v`` and ``2_floorplan.odb`` in the build
+folder after sign-off and the views had read them, and left the placed and
+later databases as the run wrote them.
 
 Still open: the mutant check (a fault of the command), the routed worst
 paths met with useful skew, the kit Liberty's setup, and the size margin of
