@@ -46,10 +46,11 @@ check-constraints-bad: global_place
 	fi
 	grep "output ports without output delay in constraints_no_output_delay.sdc: 1 of 107, tone_ready" $(FLOW)/constraints_no_output_delay.log
 
-# Every one-unit change of a rounding bias of the lane and the transform
-# (tests/cases/rounding_bad/) is patched into a copy of the sources, and the
-# bench must fail each copy on a report beat of its rounding run. Not part of
-# test: the twelve copies take about 10 minutes at four cores.
+# Every one-unit change of a rounding bias of the lane, the transform and the
+# gatherer (tests/cases/rounding_bad/) is patched into a copy of the sources,
+# and the bench must fail each copy on a report beat, in any test, which the
+# target names for each copy. Not part of test: the fourteen
+# copies take about 12 minutes at four cores.
 ROUNDING_BAD := $(sort $(basename $(notdir $(wildcard tests/cases/rounding_bad/*.patch))))
 
 bench-rounding-bad:
@@ -58,12 +59,12 @@ bench-rounding-bad:
 	status=0; \
 	for name in $(ROUNDING_BAD); do \
 	  copy=build/rounding_bad/$$name; \
-	  run=$$copy/build/signoff/bench/bench/run.test=rounding.log; \
+	  runs=$$copy/build/signoff/bench/bench; \
 	  if scripts/bench_patched.sh tests/cases/rounding_bad/$$name.patch $$copy $(SIGNOFF_CORES) \
 	      > $$copy.log 2>&1; then \
 	    echo "bench-rounding-bad: $$name: the bench passed"; status=1; \
-	  elif grep -q -E "^PASS +design" $$copy.log && grep -q "^BENCH FAIL report beat" $$run; then \
-	    echo "bench-rounding-bad: $$name: $$(grep "^case " $$run | tail -1 | cut -d: -f1), $$(grep "^BENCH FAIL" $$run)"; \
+	  elif grep -q -E "^PASS +design" $$copy.log && failed=$$(grep -l "^BENCH FAIL report beat" $$runs/run.test=*.log); then \
+	    echo "bench-rounding-bad: $$name: report beats failed in $$(echo $$failed | sed 's|[^ ]*run.test=||g; s|\.log||g')"; \
 	  else \
 	    echo "bench-rounding-bad: $$name: no report beat failed, see $$copy.log"; status=1; \
 	  fi; \

@@ -104,7 +104,10 @@ module nprach_gather (
       beat_set <= next_set;
       beat_tone <= next_tone;
     end
-    if (accept & ~head_free) begin
+    // The skid entry is read only while skid_valid is set, so it follows
+    // the tone bus whenever it is empty. Its load enable is then one register
+    // and not the stall logic behind accept and head_free.
+    if (~skid_valid) begin
       skid_data <= tone_data;
     end
   end
@@ -395,6 +398,11 @@ module nprach_gather (
 
   logic        forward_2;
 
+  // Each group sum starts at the rounding constant of its final divide by
+  // eight, so the history write takes bits 18:3 of the sum without another
+  // 19-bit adder. The sum wraps modulo 2^19 exactly as (sum + 4) >> 3 did.
+  localparam logic [18:0] ROUNDING = 19'd4;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
@@ -412,8 +420,8 @@ module nprach_gather (
       bin_2 <= bin_1;
       i_2 <= i_1;
       q_2 <= q_1;
-      acc_i_2 <= (op_1 == OP_LOAD) ? 19'd0 : forward_1 ? sum_i_3 : read_i;
-      acc_q_2 <= (op_1 == OP_LOAD) ? 19'd0 : forward_1 ? sum_q_3 : read_q;
+      acc_i_2 <= (op_1 == OP_LOAD) ? ROUNDING : forward_1 ? sum_i_3 : read_i;
+      acc_q_2 <= (op_1 == OP_LOAD) ? ROUNDING : forward_1 ? sum_q_3 : read_q;
       set_2 <= set_1;
       addr_2 <= addr_1;
       last_2 <= last_1;
@@ -505,8 +513,8 @@ module nprach_gather (
   logic [15:0] group_q;
 
   assign final_3 = valid_3 & (op_3 == OP_FINAL);
-  assign group_i = 16'((sum_i_3 + 19'd4) >> 3);
-  assign group_q = 16'((sum_q_3 + 19'd4) >> 3);
+  assign group_i = sum_i_3[18:3];
+  assign group_q = sum_q_3[18:3];
 
   logic last_4;
 
@@ -529,6 +537,9 @@ module nprach_gather (
   end
 
   // Repetition done
+  // The counters are taken a cycle after the repetition's last beat, on
+  // rep_advance, which they only leave at that same edge. The history write
+  // that reads them comes four cycles after the beat.
   logic [7:0] done_index;
   logic       done_full;
   logic [2:0] done_slot;
@@ -543,7 +554,7 @@ module nprach_gather (
       rep_full <= 1'b0;
       rep_slot <= 3'd0;
     end else begin
-      if (consume & rep_complete) begin
+      if (rep_advance) begin
         done_index <= rep_count;
         done_full <= rep_count_full;
         done_slot <= slot;
