@@ -33,7 +33,7 @@ module nprach_lane #(
 );
 
   // The cos/sin lookup takes three cycles after the address leaves the lane,
-  // so HIST_LATENCY must be at least 3.
+  // one of them inside the table, so HIST_LATENCY must be at least 4.
   localparam int ANGLE_STAGES = HIST_LATENCY - 2;
   localparam int ACCUMULATE   = HIST_LATENCY + 5;
   localparam int TAG_STAGES   = ACCUMULATE + 1;
@@ -402,7 +402,7 @@ module nprach_lane #(
   end
 
   // Table address, delayed to meet the read data
-  logic [9:0]         angle_pipe [ANGLE_STAGES];
+  logic [9:0]         angle_pipe [ANGLE_STAGES-1];
   logic signed [11:0] cos_value;
   logic signed [11:0] sin_value;
   logic signed [11:0] cos_q [2];
@@ -410,13 +410,16 @@ module nprach_lane #(
 
   always_ff @(posedge gclk) begin
     angle_pipe[0] <= phase_q[23:14] + {9'd0, phase_q[13]};
-    for (int i = 1; i < ANGLE_STAGES; i++) begin
+    for (int i = 1; i < ANGLE_STAGES - 1; i++) begin
       angle_pipe[i] <= angle_pipe[i-1];
     end
   end
 
-  nprach_sincos u_sincos (
-    .addr    (angle_pipe[ANGLE_STAGES-1]),
+  // The table holds its ROM read in a register of its own, which takes the
+  // place of the last address stage, so the value is as late as before.
+  nprach_sincos_staged u_sincos (
+    .clk     (gclk),
+    .addr    (angle_pipe[ANGLE_STAGES-2]),
     .cos_val (cos_value),
     .sin_val (sin_value)
   );

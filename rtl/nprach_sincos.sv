@@ -276,6 +276,7 @@ module nprach_sincos (
   logic [10:0] falling_value;
   logic [11:0] sin_magnitude;
   logic [11:0] cos_magnitude;
+  logic [1:0]  quadrant_fold;
 
   assign quadrant = addr[9:8];
   assign offset = addr[7:0];
@@ -286,10 +287,318 @@ module nprach_sincos (
   assign rising_value = quarter_sine(offset);
   assign falling_value = (offset == 8'd0) ? 11'd2047 : quarter_sine(mirror);
 
+  assign quadrant_fold = quadrant;
+
   // fold the quadrant
-  assign sin_magnitude = {1'b0, quadrant[0] ? falling_value : rising_value};
-  assign cos_magnitude = {1'b0, quadrant[0] ? rising_value : falling_value};
-  assign sin_val = quadrant[1] ? -sin_magnitude : sin_magnitude;
-  assign cos_val = (quadrant[1] ^ quadrant[0]) ? -cos_magnitude : cos_magnitude;
+  assign sin_magnitude = {1'b0, quadrant_fold[0] ? falling_value : rising_value};
+  assign cos_magnitude = {1'b0, quadrant_fold[0] ? rising_value : falling_value};
+  assign sin_val = quadrant_fold[1] ? -sin_magnitude : sin_magnitude;
+  assign cos_val = (quadrant_fold[1] ^ quadrant_fold[0]) ? -cos_magnitude : cos_magnitude;
+
+endmodule
+
+// The table with a register between the ROM and the quadrant fold, so that
+// the value comes one clock after the address.
+module nprach_sincos_staged (
+  input  logic               clk,
+  input  logic        [9:0]  addr,
+  output logic signed [11:0] cos_val,
+  output logic signed [11:0] sin_val
+);
+
+  // round(2047 * sin(2*pi*index/1024)), index 0 to 255
+  function automatic logic [10:0] quarter_sine(input logic [7:0] index);
+    case (index)
+      8'd0: quarter_sine = 11'd0;
+      8'd1: quarter_sine = 11'd13;
+      8'd2: quarter_sine = 11'd25;
+      8'd3: quarter_sine = 11'd38;
+      8'd4: quarter_sine = 11'd50;
+      8'd5: quarter_sine = 11'd63;
+      8'd6: quarter_sine = 11'd75;
+      8'd7: quarter_sine = 11'd88;
+      8'd8: quarter_sine = 11'd100;
+      8'd9: quarter_sine = 11'd113;
+      8'd10: quarter_sine = 11'd126;
+      8'd11: quarter_sine = 11'd138;
+      8'd12: quarter_sine = 11'd151;
+      8'd13: quarter_sine = 11'd163;
+      8'd14: quarter_sine = 11'd176;
+      8'd15: quarter_sine = 11'd188;
+      8'd16: quarter_sine = 11'd201;
+      8'd17: quarter_sine = 11'd213;
+      8'd18: quarter_sine = 11'd226;
+      8'd19: quarter_sine = 11'd238;
+      8'd20: quarter_sine = 11'd251;
+      8'd21: quarter_sine = 11'd263;
+      8'd22: quarter_sine = 11'd275;
+      8'd23: quarter_sine = 11'd288;
+      8'd24: quarter_sine = 11'd300;
+      8'd25: quarter_sine = 11'd313;
+      8'd26: quarter_sine = 11'd325;
+      8'd27: quarter_sine = 11'd338;
+      8'd28: quarter_sine = 11'd350;
+      8'd29: quarter_sine = 11'd362;
+      8'd30: quarter_sine = 11'd375;
+      8'd31: quarter_sine = 11'd387;
+      8'd32: quarter_sine = 11'd399;
+      8'd33: quarter_sine = 11'd412;
+      8'd34: quarter_sine = 11'd424;
+      8'd35: quarter_sine = 11'd436;
+      8'd36: quarter_sine = 11'd449;
+      8'd37: quarter_sine = 11'd461;
+      8'd38: quarter_sine = 11'd473;
+      8'd39: quarter_sine = 11'd485;
+      8'd40: quarter_sine = 11'd497;
+      8'd41: quarter_sine = 11'd510;
+      8'd42: quarter_sine = 11'd522;
+      8'd43: quarter_sine = 11'd534;
+      8'd44: quarter_sine = 11'd546;
+      8'd45: quarter_sine = 11'd558;
+      8'd46: quarter_sine = 11'd570;
+      8'd47: quarter_sine = 11'd582;
+      8'd48: quarter_sine = 11'd594;
+      8'd49: quarter_sine = 11'd606;
+      8'd50: quarter_sine = 11'd618;
+      8'd51: quarter_sine = 11'd630;
+      8'd52: quarter_sine = 11'd642;
+      8'd53: quarter_sine = 11'd654;
+      8'd54: quarter_sine = 11'd666;
+      8'd55: quarter_sine = 11'd678;
+      8'd56: quarter_sine = 11'd690;
+      8'd57: quarter_sine = 11'd701;
+      8'd58: quarter_sine = 11'd713;
+      8'd59: quarter_sine = 11'd725;
+      8'd60: quarter_sine = 11'd737;
+      8'd61: quarter_sine = 11'd748;
+      8'd62: quarter_sine = 11'd760;
+      8'd63: quarter_sine = 11'd772;
+      8'd64: quarter_sine = 11'd783;
+      8'd65: quarter_sine = 11'd795;
+      8'd66: quarter_sine = 11'd807;
+      8'd67: quarter_sine = 11'd818;
+      8'd68: quarter_sine = 11'd830;
+      8'd69: quarter_sine = 11'd841;
+      8'd70: quarter_sine = 11'd852;
+      8'd71: quarter_sine = 11'd864;
+      8'd72: quarter_sine = 11'd875;
+      8'd73: quarter_sine = 11'd887;
+      8'd74: quarter_sine = 11'd898;
+      8'd75: quarter_sine = 11'd909;
+      8'd76: quarter_sine = 11'd920;
+      8'd77: quarter_sine = 11'd932;
+      8'd78: quarter_sine = 11'd943;
+      8'd79: quarter_sine = 11'd954;
+      8'd80: quarter_sine = 11'd965;
+      8'd81: quarter_sine = 11'd976;
+      8'd82: quarter_sine = 11'd987;
+      8'd83: quarter_sine = 11'd998;
+      8'd84: quarter_sine = 11'd1009;
+      8'd85: quarter_sine = 11'd1020;
+      8'd86: quarter_sine = 11'd1031;
+      8'd87: quarter_sine = 11'd1042;
+      8'd88: quarter_sine = 11'd1052;
+      8'd89: quarter_sine = 11'd1063;
+      8'd90: quarter_sine = 11'd1074;
+      8'd91: quarter_sine = 11'd1085;
+      8'd92: quarter_sine = 11'd1095;
+      8'd93: quarter_sine = 11'd1106;
+      8'd94: quarter_sine = 11'd1116;
+      8'd95: quarter_sine = 11'd1127;
+      8'd96: quarter_sine = 11'd1137;
+      8'd97: quarter_sine = 11'd1148;
+      8'd98: quarter_sine = 11'd1158;
+      8'd99: quarter_sine = 11'd1168;
+      8'd100: quarter_sine = 11'd1179;
+      8'd101: quarter_sine = 11'd1189;
+      8'd102: quarter_sine = 11'd1199;
+      8'd103: quarter_sine = 11'd1209;
+      8'd104: quarter_sine = 11'd1219;
+      8'd105: quarter_sine = 11'd1229;
+      8'd106: quarter_sine = 11'd1239;
+      8'd107: quarter_sine = 11'd1249;
+      8'd108: quarter_sine = 11'd1259;
+      8'd109: quarter_sine = 11'd1269;
+      8'd110: quarter_sine = 11'd1279;
+      8'd111: quarter_sine = 11'd1289;
+      8'd112: quarter_sine = 11'd1299;
+      8'd113: quarter_sine = 11'd1308;
+      8'd114: quarter_sine = 11'd1318;
+      8'd115: quarter_sine = 11'd1328;
+      8'd116: quarter_sine = 11'd1337;
+      8'd117: quarter_sine = 11'd1347;
+      8'd118: quarter_sine = 11'd1356;
+      8'd119: quarter_sine = 11'd1365;
+      8'd120: quarter_sine = 11'd1375;
+      8'd121: quarter_sine = 11'd1384;
+      8'd122: quarter_sine = 11'd1393;
+      8'd123: quarter_sine = 11'd1402;
+      8'd124: quarter_sine = 11'd1411;
+      8'd125: quarter_sine = 11'd1421;
+      8'd126: quarter_sine = 11'd1430;
+      8'd127: quarter_sine = 11'd1439;
+      8'd128: quarter_sine = 11'd1447;
+      8'd129: quarter_sine = 11'd1456;
+      8'd130: quarter_sine = 11'd1465;
+      8'd131: quarter_sine = 11'd1474;
+      8'd132: quarter_sine = 11'd1483;
+      8'd133: quarter_sine = 11'd1491;
+      8'd134: quarter_sine = 11'd1500;
+      8'd135: quarter_sine = 11'd1508;
+      8'd136: quarter_sine = 11'd1517;
+      8'd137: quarter_sine = 11'd1525;
+      8'd138: quarter_sine = 11'd1533;
+      8'd139: quarter_sine = 11'd1542;
+      8'd140: quarter_sine = 11'd1550;
+      8'd141: quarter_sine = 11'd1558;
+      8'd142: quarter_sine = 11'd1566;
+      8'd143: quarter_sine = 11'd1574;
+      8'd144: quarter_sine = 11'd1582;
+      8'd145: quarter_sine = 11'd1590;
+      8'd146: quarter_sine = 11'd1598;
+      8'd147: quarter_sine = 11'd1606;
+      8'd148: quarter_sine = 11'd1614;
+      8'd149: quarter_sine = 11'd1621;
+      8'd150: quarter_sine = 11'd1629;
+      8'd151: quarter_sine = 11'd1637;
+      8'd152: quarter_sine = 11'd1644;
+      8'd153: quarter_sine = 11'd1652;
+      8'd154: quarter_sine = 11'd1659;
+      8'd155: quarter_sine = 11'd1666;
+      8'd156: quarter_sine = 11'd1674;
+      8'd157: quarter_sine = 11'd1681;
+      8'd158: quarter_sine = 11'd1688;
+      8'd159: quarter_sine = 11'd1695;
+      8'd160: quarter_sine = 11'd1702;
+      8'd161: quarter_sine = 11'd1709;
+      8'd162: quarter_sine = 11'd1716;
+      8'd163: quarter_sine = 11'd1723;
+      8'd164: quarter_sine = 11'd1729;
+      8'd165: quarter_sine = 11'd1736;
+      8'd166: quarter_sine = 11'd1743;
+      8'd167: quarter_sine = 11'd1749;
+      8'd168: quarter_sine = 11'd1756;
+      8'd169: quarter_sine = 11'd1762;
+      8'd170: quarter_sine = 11'd1769;
+      8'd171: quarter_sine = 11'd1775;
+      8'd172: quarter_sine = 11'd1781;
+      8'd173: quarter_sine = 11'd1787;
+      8'd174: quarter_sine = 11'd1793;
+      8'd175: quarter_sine = 11'd1799;
+      8'd176: quarter_sine = 11'd1805;
+      8'd177: quarter_sine = 11'd1811;
+      8'd178: quarter_sine = 11'd1817;
+      8'd179: quarter_sine = 11'd1823;
+      8'd180: quarter_sine = 11'd1828;
+      8'd181: quarter_sine = 11'd1834;
+      8'd182: quarter_sine = 11'd1840;
+      8'd183: quarter_sine = 11'd1845;
+      8'd184: quarter_sine = 11'd1850;
+      8'd185: quarter_sine = 11'd1856;
+      8'd186: quarter_sine = 11'd1861;
+      8'd187: quarter_sine = 11'd1866;
+      8'd188: quarter_sine = 11'd1871;
+      8'd189: quarter_sine = 11'd1876;
+      8'd190: quarter_sine = 11'd1881;
+      8'd191: quarter_sine = 11'd1886;
+      8'd192: quarter_sine = 11'd1891;
+      8'd193: quarter_sine = 11'd1896;
+      8'd194: quarter_sine = 11'd1901;
+      8'd195: quarter_sine = 11'd1905;
+      8'd196: quarter_sine = 11'd1910;
+      8'd197: quarter_sine = 11'd1914;
+      8'd198: quarter_sine = 11'd1919;
+      8'd199: quarter_sine = 11'd1923;
+      8'd200: quarter_sine = 11'd1927;
+      8'd201: quarter_sine = 11'd1932;
+      8'd202: quarter_sine = 11'd1936;
+      8'd203: quarter_sine = 11'd1940;
+      8'd204: quarter_sine = 11'd1944;
+      8'd205: quarter_sine = 11'd1948;
+      8'd206: quarter_sine = 11'd1951;
+      8'd207: quarter_sine = 11'd1955;
+      8'd208: quarter_sine = 11'd1959;
+      8'd209: quarter_sine = 11'd1962;
+      8'd210: quarter_sine = 11'd1966;
+      8'd211: quarter_sine = 11'd1969;
+      8'd212: quarter_sine = 11'd1973;
+      8'd213: quarter_sine = 11'd1976;
+      8'd214: quarter_sine = 11'd1979;
+      8'd215: quarter_sine = 11'd1983;
+      8'd216: quarter_sine = 11'd1986;
+      8'd217: quarter_sine = 11'd1989;
+      8'd218: quarter_sine = 11'd1992;
+      8'd219: quarter_sine = 11'd1994;
+      8'd220: quarter_sine = 11'd1997;
+      8'd221: quarter_sine = 11'd2000;
+      8'd222: quarter_sine = 11'd2003;
+      8'd223: quarter_sine = 11'd2005;
+      8'd224: quarter_sine = 11'd2008;
+      8'd225: quarter_sine = 11'd2010;
+      8'd226: quarter_sine = 11'd2012;
+      8'd227: quarter_sine = 11'd2015;
+      8'd228: quarter_sine = 11'd2017;
+      8'd229: quarter_sine = 11'd2019;
+      8'd230: quarter_sine = 11'd2021;
+      8'd231: quarter_sine = 11'd2023;
+      8'd232: quarter_sine = 11'd2025;
+      8'd233: quarter_sine = 11'd2027;
+      8'd234: quarter_sine = 11'd2028;
+      8'd235: quarter_sine = 11'd2030;
+      8'd236: quarter_sine = 11'd2032;
+      8'd237: quarter_sine = 11'd2033;
+      8'd238: quarter_sine = 11'd2035;
+      8'd239: quarter_sine = 11'd2036;
+      8'd240: quarter_sine = 11'd2037;
+      8'd241: quarter_sine = 11'd2038;
+      8'd242: quarter_sine = 11'd2039;
+      8'd243: quarter_sine = 11'd2040;
+      8'd244: quarter_sine = 11'd2041;
+      8'd245: quarter_sine = 11'd2042;
+      8'd246: quarter_sine = 11'd2043;
+      8'd247: quarter_sine = 11'd2044;
+      8'd248: quarter_sine = 11'd2045;
+      8'd249: quarter_sine = 11'd2045;
+      8'd250: quarter_sine = 11'd2046;
+      8'd251: quarter_sine = 11'd2046;
+      8'd252: quarter_sine = 11'd2046;
+      8'd253: quarter_sine = 11'd2047;
+      8'd254: quarter_sine = 11'd2047;
+      8'd255: quarter_sine = 11'd2047;
+      default: quarter_sine = 11'd0;
+    endcase
+  endfunction
+
+  logic [1:0]  quadrant;
+  logic [7:0]  offset;
+  logic [7:0]  mirror;
+  logic [10:0] rising_value;
+  logic [10:0] falling_value;
+  logic [11:0] sin_magnitude;
+  logic [11:0] cos_magnitude;
+  logic [10:0] rising_read;
+  logic [10:0] falling_read;
+  logic [1:0]  quadrant_fold;
+
+  assign quadrant = addr[9:8];
+  assign offset = addr[7:0];
+  assign mirror = 8'd0 - offset;
+
+  // Entry 256 is kept out of the case so the table stays a 256-row ROM,
+  // below the flow's limit on inferred memory.
+  assign rising_read = quarter_sine(offset);
+  assign falling_read = (offset == 8'd0) ? 11'd2047 : quarter_sine(mirror);
+
+  always_ff @(posedge clk) begin
+    rising_value <= rising_read;
+    falling_value <= falling_read;
+    quadrant_fold <= quadrant;
+  end
+
+  // fold the quadrant
+  assign sin_magnitude = {1'b0, quadrant_fold[0] ? falling_value : rising_value};
+  assign cos_magnitude = {1'b0, quadrant_fold[0] ? rising_value : falling_value};
+  assign sin_val = quadrant_fold[1] ? -sin_magnitude : sin_magnitude;
+  assign cos_val = (quadrant_fold[1] ^ quadrant_fold[0]) ? -cos_magnitude : cos_magnitude;
 
 endmodule
