@@ -6,6 +6,7 @@ SHELL := /bin/bash
 FLOW ?= build/flow/results
 VIEWS ?= build/views
 NUM_CORES ?= 4
+PYTHON ?= python3
 
 VIEWS_WORK := $(VIEWS)/work
 SPEF_VIEWS := nprach_top.spef nprach_top_slow.spef nprach_top_fast.spef
@@ -17,14 +18,15 @@ VIEWS_STA = PROJECT_DIR=$(CURDIR) VIEWS_IN=$(abspath $(FLOW)) VIEWS_OUT=$(abspat
 CHECK_STA = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 HANDOFF_STA = sta -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: views views-check views-check-bad views-ports views-ports-bad views-sdc-check views-sdc-check-bad \
+.PHONY: views views-check views-check-bad views-ports views-ports-bad views-abstract views-abstract-bad views-sdc-check views-sdc-check-bad \
   views-model-check views-model-check-bad
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@for file in $(VIEW_FILES); do printf "%-22s %12s bytes\n" $$file $$(stat -c %s $(VIEWS)/$$file); done
 
 # Abstract, netlists and parasitics
-$(LAYOUT_VIEWS) &: $(FLOW)/6_final.odb flow/views_layout.tcl flow/views.tcl
+$(LAYOUT_VIEWS) &: $(FLOW)/6_final.odb flow/views_layout.tcl flow/views.tcl scripts/abstract_obstruction.py \
+    scripts/lef_geometry.py
 	mkdir -p $(VIEWS_WORK)
 	start=$$SECONDS; \
 	$(VIEWS_STA) flow/views_layout.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log || { rm -f $(LAYOUT_VIEWS); exit 1; }; \
@@ -64,14 +66,14 @@ $(VIEWS)/nprach_top_%.sdc: constraints/nprach_%.sdc $(FLOW)/6_final.odb $(LAYOUT
 # Every check runs even when an earlier one fails
 views-check:
 	status=0; \
-	for check in views-ports views-sdc-check views-model-check; do \
+	for check in views-ports views-abstract views-sdc-check views-model-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 views-check-bad:
 	status=0; \
-	for check in views-ports-bad views-sdc-check-bad views-model-check-bad; do \
+	for check in views-ports-bad views-abstract-bad views-sdc-check-bad views-model-check-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -94,6 +96,32 @@ views-ports-bad: $(addprefix $(VIEWS)/,nprach_top.lef nprach_top_slow.lib nprach
 	fi
 	grep "FAIL report_valid is on edge 'west' in the LEF, expected north" $(VIEWS_WORK)/bad/check.log
 	grep "FAIL cfg_ack is missing from the LEF" $(VIEWS_WORK)/bad/check.log
+
+# Obstruction and symmetry of the abstract
+# The block routes on Metal1 to Metal5 and has its supply straps and pins on
+# TopMetal1. No other layer may be blocked.
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+BLOCK_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+views-abstract: $(VIEWS)/nprach_top.lef scripts/abstract_check.py scripts/lef_geometry.py
+	mkdir -p $(VIEWS_WORK)
+	$(PYTHON) scripts/abstract_check.py $(TECH_LEF) $< $(BLOCK_LAYERS) 2>&1 | tee $(VIEWS_WORK)/abstract.log
+
+# tests/cases/abstract_bad.py gives a copy of the abstract release 1.0's
+# obstruction, over the pins and 7.5 um short of the east edge, and drops
+# SYMMETRY. The open strip, the covered pins and the symmetry must be reported.
+views-abstract-bad: $(VIEWS)/nprach_top.lef scripts/abstract_check.py scripts/lef_geometry.py
+	mkdir -p $(VIEWS_WORK)/bad
+	$(PYTHON) tests/cases/abstract_bad.py $< $(VIEWS_WORK)/bad/nprach_top_1.0.lef
+	if $(PYTHON) scripts/abstract_check.py $(TECH_LEF) $(VIEWS_WORK)/bad/nprach_top_1.0.lef $(BLOCK_LAYERS) \
+	    > $(VIEWS_WORK)/bad/abstract.log 2>&1; then \
+	  echo "views-abstract-bad: the check passed a spoiled abstract"; exit 1; \
+	fi
+	grep "FAIL no SYMMETRY" $(VIEWS_WORK)/bad/abstract.log
+	test $$(grep -c "um2 of the outline neither blocked nor near a pin, within x = 3520.5 to 3528 um" \
+	  $(VIEWS_WORK)/bad/abstract.log) = 6
+	grep "FAIL Metal3: 105 pins overlap the obstruction" $(VIEWS_WORK)/bad/abstract.log
+	grep "FAIL TopMetal1: 2 pins overlap the obstruction (VDD, VSS)" $(VIEWS_WORK)/bad/abstract.log
 
 # Hand-off SDC
 # Both modes are timed at the slow and fast corners from the hand-off set

@@ -35,8 +35,8 @@ must not be turned by 90 degrees. Its supply straps on TopMetal1 run
 north-south and are reached only from east-west TopMetal2 straps of the chip
 grid, which a turned block would have running beside them instead of across
 them. Note that MX swaps the tone and report edges and that MY puts the
-west pins on the east edge. The abstract declares no ``SYMMETRY``, so the
-orientation is set in the chip floorplan.
+west pins on the east edge. The abstract declares ``SYMMETRY X Y``, so a
+placer may flip the block either way but never turns it.
 
 Pins
 ----
@@ -324,11 +324,24 @@ floorplan stage stops if any of these ties is missing.
 Keep-outs and halos
 -------------------
 
-The abstract of flow run 035 blocks Metal1 to TopMetal1 over the whole
-height of the block from x = 0 to 3520.47 um, which leaves the last 7.5 um
-at the east edge empty on every layer. TopMetal2 is left entirely to the
-chip, and in flow run 035 the GDS has no shape on it (``make topmetal2``).
-The project defines no halo outside the outline.
+The abstract blocks every layer that the block uses, Metal1 to Metal5 and
+TopMetal1, over the whole outline. On each of these layers the obstruction
+is cut back around every pin by the layer's spacing for the pin's width
+(0.21 um around the Metal2 and Metal3 signal pins, 1.64 um around the
+TopMetal1 supply straps). The chip router can then reach each pin from
+outside the block, and its wires keep the same distance from the block's
+metal as they would in the full layout. No cut layer is blocked, because a
+via needs metal on both of its layers and only the pins are left open.
+TopMetal2 is left entirely to the chip, and in flow run 035 the GDS has no
+shape on it (``make topmetal2``). The project defines no halo outside the
+outline.
+
+``write_abstract_lef`` alone blocks each layer only over the extent of the
+block's shapes and lays the obstruction over the pins, so
+``flow/views_layout.tcl`` redraws the obstruction with
+``scripts/abstract_obstruction.py``. The abstract of release 1.0 was written
+before that step. Its obstruction stops 7.5 um short of the east edge, from
+x = 3520.47 um, covers every pin, and the macro has no ``SYMMETRY``.
 
 Inside the block each SRAM has a 40 um halo with no cells, and the 100 um
 channels between neighbouring SRAMs of a row hold a soft placement blockage.
@@ -375,7 +388,8 @@ sign-off run. Each file can also be made alone as its own target.
    * - checks
      -
      - ``make views-check``: every port on its edge in the abstract
-       (``views-ports``), the hand-off set timed alone against the final
+       (``views-ports``), the abstract's obstruction and symmetry
+       (``views-abstract``), the hand-off set timed alone against the final
        stage (``views-sdc-check``) and the models against the routed block
        (``views-model-check``)
 

@@ -253,8 +253,10 @@ Hand-off
   the shift mode (integration notes, What the models leave out). The
   hand-off SDC check compares the worst slack of each port group only. Scan
   capture (``scan_mode`` 1, ``scan_en`` 0) has no constraints and is not
-  timed. The abstract's blockage stops 7.5 um short of the east die edge
-  and the abstract declares no ``SYMMETRY`` (integration notes).
+  timed. Release 1.0's abstract has a blockage that stops 7.5 um short of
+  the east die edge and covers the pins, and it declares no ``SYMMETRY``.
+  The abstract built since blocks the whole outline with the pins cut out
+  and declares ``SYMMETRY X Y`` (integration notes, Keep-outs and halos).
 
 Own checks
 ----------
@@ -318,14 +320,18 @@ must fail.
        register and an access register at the west edge, seven faults
        (``make check-floorplan-bad``)
    * - ``views-check``
-     - every port and its edge in the abstract; the hand-off set timed
-       alone against the final stage; the timing models against the routed
-       block
+     - every port and its edge in the abstract; the abstract's obstruction
+       over the outline on Metal1 to TopMetal1 with the pins cut out, and
+       ``SYMMETRY X Y``; the hand-off set timed alone against the final
+       stage; the timing models against the routed block
      - all 213 ports on their edges; all 48 hand-off figures agree to the
        picosecond; no model arc out of tolerance (within 41 ps on ``clk`` and
-       64 ps on ``cfg_clk`` at the slow corner)
-     - ``report_valid`` moved to the west edge and ``cfg_ack`` dropped; 0.5 ns
-       more tone input delay in the hand-off SDC; a spoiled slow model
+       64 ps on ``cfg_clk`` at the slow corner); the abstract rebuilt from
+       run 035's database passes with 0 faults on six layers (release 1.0's
+       own abstract fails with 10)
+     - ``report_valid`` moved to the west edge and ``cfg_ack`` dropped;
+       release 1.0's obstruction and no ``SYMMETRY``; 0.5 ns more tone input
+       delay in the hand-off SDC; a spoiled slow model
        (``make views-check-bad``)
 
 ``make test`` also runs ``check-constraints-bad``, where the constraint

@@ -99,6 +99,31 @@ dict for {port direction} $ports {
   }
 }
 
+# Pins clear of the obstruction
+# Read back through OpenROAD's LEF reader, beside scripts/abstract_check.py.
+set obstructions {}
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] $box
+}
+foreach mterm [$master getMTerms] {
+  set covered 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $obstructions $layer]} continue
+      foreach blocked [dict get $obstructions $layer] {
+        if {min([$box xMax], [$blocked xMax]) > max([$box xMin], [$blocked xMin])
+            && min([$box yMax], [$blocked yMax]) > max([$box yMin], [$blocked yMin])} {
+          set covered 1
+        }
+      }
+    }
+  }
+  if {$covered} {
+    fault "[$mterm getName] overlaps the obstruction in the LEF"
+  }
+}
+
 # Nothing that the netlist lacks
 set supplies {VDD VSS}
 foreach mterm [$master getMTerms] {

@@ -6,10 +6,15 @@ set out $::env(VIEWS_OUT)
 read_db $::env(VIEWS_IN)/6_final.odb
 
 # Abstract
-# Every layer that the block draws on, TopMetal1 included, is blocked over
-# the extent of its shapes. TopMetal2 stays free for the chip grid, which lands on the
-# TopMetal1 supply pins through TopVia2.
-write_abstract_lef -bloat_occupied_layers $out/nprach_top.lef
+# write_abstract_lef blocks each layer that the block draws on only over the
+# extent of its shapes and lays the obstruction over the pins. The
+# obstruction is redrawn over the whole outline on each of those layers, cut
+# around every pin by the layer's spacing, and the macro declares SYMMETRY X Y.
+# TopMetal2 stays free for the chip grid, which lands on the TopMetal1 supply
+# pins through TopVia2.
+write_abstract_lef -bloat_occupied_layers $out/work/nprach_top.tool.lef
+exec python3 $::env(PROJECT_DIR)/scripts/abstract_obstruction.py $platform/lef/sg13g2_tech.lef \
+  $out/work/nprach_top.tool.lef $out/nprach_top.lef
 
 # Netlists
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

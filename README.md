@@ -78,7 +78,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and `patch`.
 | `make test` | the test command that CI runs through `.ci/run`: model tests, sign-off of the sources, mutant proofs, the flow through global placement with its checks, and the early sign-off |
 | `make signoff` | every stage to the GDS, the whole sign-off run with its record, the own checks and the hand-off views, failing if any of them fails |
 | `make views` | the hand-off views in `build/views/` from the final database |
-| `make views-check` | every port on its edge, the hand-off set timed alone against the final stage, and the timing models against the routed block |
+| `make views-check` | every port on its edge, the abstract's obstruction and symmetry, the hand-off set timed alone against the final stage, and the timing models against the routed block |
 | `make kit-liberty` | a probe: the final database timed with the kit's cell Liberty 0.1.4 and the flow's 0.1.3 |
 | `make checks`, `make checks-bad` | the own checks, and each of them on its spoiled input |
 | `make bench-rounding-bad` | each one-unit change of a rounding constant in the lane and the transform (`tests/cases/rounding_bad/`) on a copy of the sources, passing only when the bench fails every copy; outside `make test` |
