@@ -19,19 +19,19 @@ export FLOW_OUT := $(CURDIR)/$(FLOW)
 export SYNTH_ODB
 
 SYNTH_INPUTS := flow/config.mk flow/synth_clean.tcl constraints/nprach_func.sdc $(VERILOG_FILES)
-FLOORPLAN_INPUTS := $(SYNTH_ODB) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/settings.tcl flow/views.tcl
-GLOBAL_PLACE_INPUTS := $(FLOW)/2_floorplan.odb flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc
-PLACE_INPUTS := $(FLOW)/3_global_place.odb flow/place.tcl flow/place_report.tcl flow/settings.tcl flow/views.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_ODB) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl
+GLOBAL_PLACE_INPUTS := $(FLOW)/2_floorplan.odb flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl constraints/nprach_func.sdc
+PLACE_INPUTS := $(FLOW)/3_global_place.odb flow/place.tcl flow/place_report.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl \
   constraints/nprach_func.sdc
 CTS_INPUTS := $(FLOW)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/cts_report.tcl flow/shift_repair.tcl flow/corners.tcl \
-  flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc
-GLOBAL_ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/global_route.tcl flow/closure_report.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
+  flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc
+GLOBAL_ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/global_route.tcl flow/closure_report.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl \
   constraints/nprach_func.sdc
-ROUTE_INPUTS := $(FLOW)/5_1_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
+ROUTE_INPUTS := $(FLOW)/5_1_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl \
   constraints/nprach_func.sdc
 ECO_INPUTS := $(FLOW)/5_2_route.odb flow/eco.tcl flow/closure_report.tcl flow/eco_patch.tcl flow/eco_round.tcl flow/eco_shift.tcl flow/parasitics.tcl \
-  flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc
-FINAL_INPUTS := $(FLOW)/5_3_eco.odb flow/final.tcl flow/parasitics.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl \
+  flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc
+FINAL_INPUTS := $(FLOW)/5_3_eco.odb flow/final.tcl flow/parasitics.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl \
   constraints/nprach_func.sdc
 
 # GDS from the final DEF, with the kit's layer map and every cell's and

@@ -24,7 +24,7 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@for file in $(VIEW_FILES); do printf "%-22s %12s bytes\n" $$file $$(stat -c %s $(VIEWS)/$$file); done
 
 # Abstract, netlists and parasitics
-$(LAYOUT_VIEWS) &: $(FLOW)/6_final.odb flow/views_layout.tcl flow/views.tcl
+$(LAYOUT_VIEWS) &: $(FLOW)/6_final.odb flow/views_layout.tcl flow/views.tcl flow/estimate_rc.tcl
 	mkdir -p $(VIEWS_WORK)
 	start=$$SECONDS; \
 	$(VIEWS_STA) flow/views_layout.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log || { rm -f $(LAYOUT_VIEWS); exit 1; }; \
@@ -40,7 +40,7 @@ $(VIEWS_WORK)/nprach_func_views.sdc: constraints/nprach_func.sdc
 	! grep -n set_driving_cell $@
 
 $(VIEWS)/nprach_top_%.lib: $(FLOW)/6_final.odb $(LAYOUT_VIEWS) $(VIEWS_WORK)/nprach_func_views.sdc \
-    flow/views_timing.tcl flow/views.tcl
+    flow/views_timing.tcl flow/views.tcl flow/estimate_rc.tcl
 	start=$$SECONDS; \
 	VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_WORK)/nprach_func_views.sdc) \
 	  $(VIEWS_STA) flow/views_timing.tcl 2>&1 | tee $(VIEWS_WORK)/$*.log || { rm -f $@; exit 1; }; \
@@ -55,7 +55,7 @@ $(VIEWS)/nprach_top.gds: $(FLOW)/6_final.gds
 # an integrator does not have, so the hand-off SDC is written out as plain
 # commands with each reference register named.
 $(VIEWS)/nprach_top_%.sdc: constraints/nprach_%.sdc $(FLOW)/6_final.odb $(LAYOUT_VIEWS) \
-    flow/views_sdc.tcl flow/views.tcl flow/corners.tcl
+    flow/views_sdc.tcl flow/views.tcl flow/estimate_rc.tcl flow/corners.tcl
 	mkdir -p $(VIEWS_WORK)
 	start=$$SECONDS; \
 	VIEWS_MODE=$* $(VIEWS_STA) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$*.log || { rm -f $@; exit 1; }; \
@@ -105,7 +105,7 @@ MODES := func shift
 HANDOFF_SET := $(addprefix $(VIEWS)/,nprach_top.v nprach_top_slow.spef nprach_top_fast.spef)
 
 $(SDC_CHECK)/flow_%.tsv: $(FLOW)/6_final.odb $(FLOW)/6_final.slow.spef $(FLOW)/6_final.fast.spef constraints/nprach_%.sdc \
-    flow/views_sdc_check.tcl flow/views.tcl flow/corners.tcl
+    flow/views_sdc_check.tcl flow/views.tcl flow/estimate_rc.tcl flow/corners.tcl
 	mkdir -p $(SDC_CHECK)
 	rm -f $@
 	CHECK_ROLE=flow CHECK_MODE=$* CHECK_FLOW=$(FLOW) CHECK_FIGURES=$@ PROJECT_DIR=$(CURDIR) \
@@ -156,7 +156,7 @@ MODELS := $(foreach corner,slow typ fast,$(corner)=$(VIEWS)/nprach_top_$(corner)
 MODEL_FIGURES := $(MODEL_CHECK)/design.tsv $(MODEL_CHECK)/derated.tsv
 
 $(MODEL_FIGURES) &: $(FLOW)/6_final.odb $(addprefix $(FLOW)/6_final.,slow.spef spef fast.spef) constraints/nprach_func.sdc \
-    flow/views_model_arcs.tcl flow/views.tcl scripts/layout_timing.tcl
+    flow/views_model_arcs.tcl flow/views.tcl flow/estimate_rc.tcl scripts/layout_timing.tcl
 	mkdir -p $(MODEL_CHECK)
 	rm -f $(MODEL_FIGURES)
 	CHECK_FLOW=$(FLOW) CHECK_FIGURES=$(MODEL_CHECK)/design.tsv CHECK_DERATED=$(MODEL_CHECK)/derated.tsv \

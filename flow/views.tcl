@@ -1,4 +1,4 @@
-# Slow-corner Liberty, parasitics estimate and the functional constraints, shared by the stages
+# Slow-corner Liberty, parasitics estimates and the functional constraints, shared by the stages
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
@@ -11,10 +11,13 @@ proc read_views {} {
   }
 }
 
+# The kit's layer values stay for the placement estimates. The layer and via
+# values of the global-route estimate come from flow/estimate_rc.tcl.
 proc read_constraints {} {
   global platform
   read_sdc $::env(PROJECT_DIR)/constraints/nprach_func.sdc
   source $platform/setRC.tcl
+  source $::env(PROJECT_DIR)/flow/estimate_rc.tcl
 }
 
 # SRAM read data
