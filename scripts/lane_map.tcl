@@ -1,4 +1,4 @@
-# Routing congestion of a flow run's global route in 50 um tiles, and the lane's conjugate logic drawn over the layout
+# Routing congestion of a flow run's global route per routing cell, and the lane's conjugate logic drawn over the layout
 
 source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/views.tcl
@@ -18,7 +18,7 @@ global_route -congestion_iterations 50
 
 # Congestion tiles and picture
 # The heat map is filled only once the GUI is shown, so it is written from
-# there. It takes the usage over capacity of every layer in a tile. The
+# there. It takes the usage over capacity of every layer in a routing cell. The
 # conjugate logic is drawn in green, its source registers in yellow and the
 # conj registers in cyan (highlight groups 0, 1 and 2).
 set stream [open $out/cone.list]
@@ -40,8 +40,6 @@ proc highlight_lane {} {
 
 set ::env(QT_QPA_PLATFORM) offscreen
 gui::show [join [list \
-  "gui::set_heatmap Routing GridX 50" \
-  "gui::set_heatmap Routing GridY 50" \
   "gui::set_heatmap Routing rebuild" \
   "gui::dump_heatmap Routing $out/routing.csv" \
   "gui::fit" \

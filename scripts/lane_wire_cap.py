@@ -1,4 +1,4 @@
-# Extracted wire capacitance per routed micron against the placement estimate's layer values, by congestion (openroad -python)
+# Extracted wire capacitance per routed micron against the estimate's layer values, by congestion (openroad -python)
 
 import collections
 import csv
