@@ -217,3 +217,160 @@ Second review
        when it also flags an error; mixed tags in a symbol are an error.
      - model case and bench run ``occasions``
      - passes (model tests, bench ``occasions``)
+
+Release 1.1 review
+------------------
+
+Two RTL changes after release 1.0 were reviewed in the same way, by cases
+worked cycle by cycle through the RTL of ``b2dcdae`` and the changed RTL.
+``8ad0896`` starts each gatherer group sum at the rounding constant 4, takes
+the done index on ``rep_advance`` and loads the skid entry whenever it is
+empty. ``ea8424b`` registers the lane table's ROM read inside
+``nprach_sincos_staged`` in place of the last address stage. Both are meant
+to be bit-exact at the ports with no change of latency.
+
+Each case was also checked by running every bench test on both versions of
+the RTL with a hash of the ports, the history writes, the repetition outputs
+and the lane's table values per cycle. All twelve runs agree cycle for cycle.
+A case that no bench test reaches was run on the old and the new module side
+by side with random stimulus (these runs are not part of the repository), and
+is left open until a test of a later release covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 25 17 10
+
+   * - id
+     - failing case or case worked
+     - severity
+     - fix
+     - covered by
+     - state
+   * - T1
+     - Lane, first and last sample of a candidate. The sample read in cycle
+       n has its phase in ``phase_q`` at edge n+2 and its table address in
+       ``angle_pipe[0]`` at n+3. The old RTL moved the address to
+       ``angle_pipe[1]`` at n+4 and read the ROM in the next cycle, the new
+       table registers the ROM read at n+4. Both load ``cos_antenna0/1`` and
+       ``sin_antenna0/1`` at n+5, and the word reaches ``rd_data`` at n+5.
+       The first sample reads address 0 (2047, 0). The last sample's value
+       loads at n+5 while its tag keeps the clock gate open to n+11.
+     - none
+     - none needed
+     - bench runs ``workload``, ``backpressure``, ``descending``,
+       ``occasions``, ``config``, ``extreme``, ``startup``, ``rounding``
+     - passes
+   * - T2
+     - Lane, hop distances one and six (hop codes 0 to 3). The hop travels
+       in the sample tag, which the change does not touch, and the table
+       value of each sample arrives in the same cycle as before.
+     - none
+     - none needed
+     - the bench runs of T1 (all four hop codes in every update)
+     - passes
+   * - T3
+     - Lane, next ``lane_start`` in the cycle of the last read. The new
+       candidate's sample 0 is read one cycle after the old candidate's last
+       sample, so their table values load on consecutive edges and never
+       share a register. The sequencer starts a candidate only once the
+       previous one's five words are written, so this cannot happen in the
+       block.
+     - none
+     - none needed
+     - no bench test (every start in every run finds the lane idle);
+       the two lanes side by side, 12,219 such starts, no difference
+     - open: needs a lane-level test or a sequencer that starts early
+   * - T4
+     - Lane, clock gate stopping after a candidate and restarting. The gate
+       closes after the last sample's sums load, and the table register
+       keeps the ROM value of the address it last took, just as the old
+       ``angle_pipe[1]`` kept that address. On restart the stale values
+       reach ``cos_antenna0/1`` up to edge n+4, where no valid tag meets
+       them, and sample 0's value loads at n+5.
+     - none
+     - none needed
+     - the bench runs of T1 (the gate closes after every candidate)
+     - passes
+   * - T5
+     - Lane, stall in mid-candidate. None can occur. The lane has no stall
+       input, the sequencer does not hold a started candidate, the history
+       read has a fixed latency with stall 1 keeping the gatherer off the
+       set, and the clock gate stays open while ``active`` or any tag is
+       valid. A core reset can cut a candidate, and both versions then keep
+       their unreset table registers alike.
+     - none
+     - none needed
+     - every run reads 4W words in 4W cycles; bench run ``core_reset``
+       cuts two candidates
+     - passes
+   * - T6
+     - Lane, ``HIST_LATENCY`` at its minimum. The lane now needs at least 4
+       (3 before), because the table takes one of the address stages. The
+       top level sets 4, where ``angle_pipe`` has one stage. At 3 the
+       lane no longer elaborates (Verilator and Yosys with ``read_slang``
+       both stop on the array of size 0), so a lower latency cannot build
+       silently.
+     - low
+     - none needed; the lane's comment gives the new minimum
+     - no bench test (the top level fixes 4); the two lanes side by side at
+       4 and 5, no difference
+     - open: needs an elaboration test of the lane at 3 and 4
+   * - T7
+     - Gatherer, group sum of five symbols at the rounding boundary. Starting
+       at 4 and adding five samples modulo 2^19 gives the same 19 bits as
+       adding 4 to the sum, so bits 18:3 equal ``(sum + 4) >> 3``. A sum of
+       8k+3 gives k and 8k+4 gives k+1, -5 gives -1 and -4 gives 0, -163,840
+       gives -20,480 and 163,835 gives 20,479. The sum stays within
+       163,840 of zero, so the wrap modulo 2^19 cannot occur.
+     - none
+     - none needed
+     - 8k+3, 8k+4 and negative sums in every update run except ``rounding``,
+       whose group sums are multiples of 8; the extreme sums in ``extreme``
+       only
+     - passes
+   * - T8
+     - Gatherer, ``OP_LOAD`` of an entry right after ``OP_FINAL`` of the same
+       entry. The load takes 4 and ignores both forwarding paths, and the
+       final beat does not write the entry back. The ``OP_ADD`` after a load
+       takes ``forward_2`` from stage 3, which now holds 4 plus the sample.
+     - none
+     - none needed
+     - ``forward_1`` and ``forward_2`` in ``workload``, ``occasions``,
+       ``config``, ``core_reset``, ``both_resets``; the load right after
+       the final beat in no bench test; the two gatherers side by side, 177
+       such loads, no difference
+     - open: needs a stream that ends one symbol and starts the next on the
+       same entry
+   * - T9
+     - Gatherer, last beat of a repetition followed at once by an occasion
+       start. The last beat sets ``update_pending`` at its edge, so stall 3
+       holds the tagged beat in the next cycle and ``consume & starts``
+       cannot follow at once. ``done_index`` loads ``rep_count`` at the
+       ``rep_advance`` edge, before it moves.
+     - none
+     - none needed
+     - bench run ``config`` (a tagged beat waits at the head during
+       ``rep_advance``)
+     - passes
+   * - T10
+     - Gatherer, two repetitions in a row and ``rep_index``, ``rep_slot``,
+       ``rep_full`` on ``rep_done``. The last beat is taken in cycle E, the
+       done fields load at E+1 (E before), and ``rep_done`` reads them at
+       E+4. The next repetition ends at least 1,920 beats later.
+     - none
+     - none needed
+     - every update run; ``rep_full`` and the slot wrap from 4 to 0 in
+       ``workload``, ``backpressure``, ``descending``, ``config``,
+       ``extreme``
+     - passes
+   * - T11
+     - Gatherer, skid buffer with ``tone_ready`` low. A beat taken while the
+       head stalls sets ``skid_valid`` at the edge where the entry loads in
+       both versions, because ``skid_valid`` is 0 in that cycle. While it
+       is 1 the entry holds, and while it is 0 the entry is not read.
+     - none
+     - none needed
+     - bench runs ``workload``, ``backpressure`` (report back-pressure on
+       and off), ``descending``, ``occasions``, ``config``, ``extreme``,
+       ``startup``, ``core_reset``, ``cfg_reset``, ``both_resets``
+     - passes
