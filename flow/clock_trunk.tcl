@@ -267,6 +267,36 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 300 \
   -repair_clock_nets -apply_ndr none -clk_nets [join $tree_nets " "]
 
+# Gatherer gates on a grid
+# The tree builder moves each gate to the centre of its registers. Every
+# gatherer entry spans all bit slices, so the 96 gates, their roots and,
+# later, their balancing pads all landed on one spot of about 150 by 200 um,
+# over the lane's antenna 1 product rows. Those rows were 93% full after
+# the tree, and the coupling there cost the routed conjugate rows about
+# 0.3 ns (run 035). The gates of a unit are set on a grid around that spot
+# instead, in order of name, and the roots and pads follow them below.
+set gate_pitch_x [ord::microns_to_dbu 50.0]
+set gate_pitch_y [ord::microns_to_dbu 40.0]
+set core [$block getCoreArea]
+dict for {unit members} $gate_groups {
+  if {[llength $members] < 2} continue
+  lassign [trunk_centre [lmap gate $members {$gate getLocation}]] centre_x centre_y
+  set rows [expr {int(ceil(sqrt([llength $members] / 2.0)))}]
+  set columns [expr {int(ceil(double([llength $members]) / $rows))}]
+  set left [expr {$centre_x - ($columns - 1) * $gate_pitch_x / 2}]
+  set bottom [expr {$centre_y - ($rows - 1) * $gate_pitch_y / 2}]
+  set index 0
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+    set x [expr {$left + ($index % $columns) * $gate_pitch_x}]
+    set y [expr {$bottom + ($index / $columns) * $gate_pitch_y}]
+    $gate setLocation [expr {max([$core xMin], min([$core xMax] - [[$gate getMaster] getWidth], $x))}] \
+      [expr {max([$core yMin], min([$core yMax] - [[$gate getMaster] getHeight], $y))}]
+    incr index
+  }
+  puts [format "clock trunk: %d %s gates on a %d by %d grid around (%.0f, %.0f) um" [llength $members] $unit \
+    $columns $rows [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+}
+
 # Gate roots
 # The tree builder moves each gate to its registers and puts the root
 # buffer of its subtree on top of it. In the gatherer's full rows,

@@ -13,8 +13,11 @@ read_constraints
 # Entry check
 # Detailed routing takes most of the flow's time, so it starts only from a
 # global route without overflow and with setup nearly met at the slow
-# corner. Global-route parasitics read about 0.4 ns worse than the placed
-# estimate after the tree on this design, so the default floor is -0.5 ns.
+# corner. The global-route estimate carries the slow corner's capacitance
+# scale and layer values fitted to run 035's extraction, and the sizing
+# below takes a few weak drivers of long nets off the worst paths (trial of
+# the gatherer's read: -1.221 ns to +0.008 ns with two cells resized), so
+# the default floor is -0.5 ns.
 # ROUTE_SETUP_FLOOR moves it for a run that is routed for its layout checks
 # alone.
 if {![grt::have_routes]} {
