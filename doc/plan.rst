@@ -932,8 +932,29 @@ each came from a report, and so did every change after it:
      - synthesis folded the prefix AND of ``83f9270`` into a ripple chain of
        28 gates, the worst placed path of flow run 033 (+0.050 ns)
 
+   * - ``8ad0896``, after the freeze
+     - each gatherer group sum starts at the rounding constant 4, so the
+       history write takes bits 18:3 of the sum; the repetition's done index
+       is taken on ``rep_advance``; the skid entry follows the tone bus
+       whenever it is empty
+     - run 035's routed design before the ECO stage: the group rounding
+       ``(sum + 4) >> 3``, a 19-bit carry chain after the sum register, at
+       -0.599 ns, and the done index (-0.100 ns) and skid entry (+0.032 ns)
+       whose enables came through the stall logic, all met only with useful
+       skew
+   * - ``ea8424b`` and the shared ROM of the following commit, after the freeze
+     - the lane's cos/sin table registers its ROM read inside the table in
+       place of the last address stage, so the value arrives on the same
+       cycle as before (``nprach_sincos_staged``)
+     - the worst path at sign-off in run 035 (+0.107 ns,
+       ``angle_pipe`` to ``cos_antenna1``), -0.066 ns at its global route,
+       and -0.097 ns under the kit's Liberty 0.1.4: the ROM, the quadrant
+       fold and the negation in one cycle
+
 From here on the RTL changes only for a finding of a report, a review or a
-failing test, and each such change is added to this table.
+failing test, and each such change is added to this table. The changes of
+``8ad0896`` and ``ea8424b`` were worked through case by case against the RTL
+of release 1.0 (review rows T1 to T11 in the design review).
 
 One change was tried after the freeze and not taken. Run 015's setup misses
 all end on the gatherer's single-cycle accumulator read, so the read was
