@@ -20,7 +20,7 @@ set groups {
   "phase loop"         {{} {gen_lane*.u_lane.phase_q*/D gen_lane*.u_lane.freq_q*/D}}
   "lane conjugate"     {{gen_lane*.u_lane.prev_* gen_lane*.u_lane.z_*} {gen_lane*.u_lane.conj_partial*/D gen_lane*.u_lane.conj_carry*/D}}
   "gatherer rounding"  {{u_gather.sum_i_3* u_gather.sum_q_3*} {u_gather.hist_wdata*/D}}
-  "lane table"         {{gen_lane*.u_lane.angle_pipe*} {gen_lane*.u_lane.cos_antenna*/D gen_lane*.u_lane.sin_antenna*/D}}
+  "lane table"         {{} {gen_lane*.u_lane.cos_antenna*/D gen_lane*.u_lane.sin_antenna*/D}}
 }
 
 proc group_slacks {label} {
