@@ -376,3 +376,13 @@ WNS, TNS and hold are sign-off's own.
      - 0
      - 1,952,741
      - select copies, second access stage held at the midpoint, placer buffers removed, one prefix adder module: the gatherer's read +0.310 ns routed before the ECO stage, SIGNOFF OPEN with 28 passed and only the mutant check open; worst routed paths met with useful skew on 22 registers
+   * - 036
+     - ``1e79f81`` (pending row of ``727ed9a``), clean clone beside the locked limits and testbench, 8 threads
+     - sign-off, release run for 1.1
+     - -0.063
+     - -0.063
+     - +0.050
+     - 0
+     - 0
+     - 1,966,472
+     - group sums start at the rounding constant, table ROM read registered, fitted global-route estimate, gatherer clock gates on a grid, full abstract: run 035's worst paths meet routed (conjugate rows +0.882 ns), but the gatherer's read falls to -0.653 ns before the ECO stage and misses sign-off by 0.063 ns after the final stage's antenna repair; own clock-path transition check fails at three gatherer clock buffers (0.326 ns); SIGNOFF FAIL (slack)
