@@ -592,9 +592,30 @@ changes:
      - 63,966 (62,506 in flow run 028)
 
 Synthesis maps the changes together differently from each alone, so the
-rows add to more than the difference of 1,460 cells. The count is now 34
-cells under the ceiling, which leaves no room for another prefix adder in
-the RTL.
+rows add to more than the difference of 1,460 cells. Release 1.0 counted
+63,966, 34 cells under the ceiling.
+
+Release 1.1 takes cells out. Each figure below is the count of the
+synthesized netlist of release 1.0's RTL with that one change put in, less
+release 1.0's count:
+
+.. list-table:: Logic cells of the release 1.1 changes
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - the gatherer's group sums started at the rounding constant (no
+       rounding adder), the done index on ``rep_advance`` and the skid entry
+       loaded while empty (``8ad0896``)
+     - -345
+   * - the lane table's ROM read registered inside the table, in place of
+       the last address stage (``ea8424b``, with the ROM still a function)
+     - -136
+   * - total, sign-off's count (flow run 036)
+     - 63,575 (63,966 in flow run 035)
+
+The count leaves 425 cells under the ceiling, so the review
+table's R15 keeps the size ratio at 1.0.
 
 Unreachable limits
 ~~~~~~~~~~~~~~~~~~
@@ -722,9 +743,18 @@ of the tree. The figure comes from two things:
 The ECO stage checks sign-off's 150 ps for register clock pins at the slow
 corner. Three steps keep the tree inside these limits:
 
-* The gatherer's gate tap tree is built after the tree builder has moved
-  each gate to its registers, with each group buffer at the centroid of its
-  eight gates as they then stand.
+* The gatherer's gates are set on a grid of 14 by 7 sites, 50 by 40 um
+  apart, around the spot where the tree builder puts them. Every gate's
+  registers span all of the gatherer's bit slices, so the tree builder
+  stacked all 96 gates, their roots and 75 balancing pads on one spot over
+  the lane's conjugate product rows, which went from 0.66 to 0.93 density
+  at the tree stage (flow run 035). On the grid the conjugate rows meet by
+  0.882 ns routed before the ECO stage (flow run 036), but some gates stand
+  farther from their registers, and three inputs of their first tree
+  buffers reach 0.311 to 0.326 ns at the slow corner, over the limit. The
+  grid must keep each gate within reach of its registers (open).
+* The gatherer's gate tap tree is built after the gates are placed, with
+  each group buffer at the centroid of its eight gates.
 * Each gate's root buffer is a ``buf_8`` beside the gate, and the pair is
   locked on its row while legalization makes room. Left to legalization,
   the gatherer's pairs ended up 120 to 190 um apart, and a gate drove that
@@ -732,8 +762,8 @@ corner. Three steps keep the tree inside these limits:
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 
-In flow run 035 the worst clock-path pin read 0.225 ns at the slow corner
-(0.213 ns in run 028, 0.238 ns in runs 025 and 027, 0.226 ns in runs 022 to 024, 0.208 ns in run
+In flow run 036 the worst clock-path pin read 0.326 ns at the slow corner,
+three pins over the limit (0.225 ns in run 035, 0.213 ns in run 028, 0.238 ns in runs 025 and 027, 0.226 ns in runs 022 to 024, 0.208 ns in run
 020), at the input of a gatherer gate's tree buffer.
 
 Floorplan
@@ -801,6 +831,19 @@ repairs the routed design on extracted parasitics:
 4. The changed nets get new global routes, every signal wire is taken up,
    and the design is routed in detail again on its global routes, with fill
    in place.
+
+The global-route stage's estimate carries the same capacitance scale, and
+takes its layer values from a fit to run 035's extraction
+(``flow/estimate_rc.tcl``, made with ``scripts/estimate_fit.py``). The
+kit's own values read Metal2 and Metal3 up to six times too resistive and
+Metal5 at half its capacitance, and its vias at 2 ohm where the technology
+LEF gives 20. On run 035's routed netlist the stock estimate read +0.039 ns
+against -0.616 ns extracted, and the fitted one -0.566 ns
+(``scripts/estimate_compare.tcl``). The fit is an average over the die.
+Where global routing is 90% full or more, the extraction reads 10 to 25%
+more capacitance per micron than the fit, mostly coupling, so paths there
+still come out worse than estimated (flow run 036: the gatherer's read,
++0.003 ns estimated against -0.653 ns extracted).
 
 Routing only the changed nets and keeping the rest converged too slowly
 with 813 changed nets (about 2,400 violations after seven passes), so the

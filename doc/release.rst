@@ -1,12 +1,139 @@
-Mammoth-NPRACH release 1.0
-==========================
+Mammoth-NPRACH release notes
+============================
+
+Each release is named by the commit that records it, and is rebuilt from a
+clean clone of that commit, placed beside the locked limits and testbench,
+with ``make signoff``.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - commit
+     - flow inputs of
+     - release run
+     - verdict
+   * - 1.1, not made
+     - none
+     - ``1e79f81``
+     - flow run 036
+     - SIGNOFF FAIL (slack)
+   * - 1.0
+     - ``b2dcdae``
+     - ``6f748c4``
+     - flow run 035
+     - SIGNOFF OPEN, mutant check open
+
+Release 1.1, not made
+---------------------
+
+Release 1.1 was to fix release 1.0's routed worst paths at their causes,
+make the global-route stage predict the routed design, meet the kit's cell
+Liberty 0.1.4, and bring a complete abstract. Its release run, flow run
+036, built ``1e79f81`` with ``make signoff`` from a clean clone beside the
+locked limits and testbench and ended in SIGNOFF FAIL (slack), with setup missed
+at one endpoint by 0.063 ns and the project's clock-path transition check
+failing at three pins. The release is therefore not made, and release 1.0
+stays the hand-off. The changes below are on the main branch.
+
+.. list-table:: Changes for release 1.1 and the reports that gave their reasons
+   :header-rows: 1
+
+   * - change
+     - commits
+     - reason
+     - result in flow run 036
+   * - gatherer group sums start at the rounding constant, so the history
+       write has no rounding adder; done index on ``rep_advance``; skid
+       entry loaded while empty
+     - ``8ad0896``
+     - run 035, routed before the ECO stage: ``sum_i_3[2]`` to
+       ``hist_wdata[47]`` -0.599 ns; done index -0.100 ns and skid entry
+       +0.032 ns after the ECO stage's full round
+     - gatherer write +3.408 ns and entry +0.439 ns routed; 345 fewer logic
+       cells
+   * - lane table's ROM read registered inside the table, in place of the
+       last address stage; one ROM module for both tables
+     - ``ea8424b``, ``ce486da``
+     - run 035's sign-off worst path, ``angle_pipe[0][11]`` to
+       ``cos_antenna1[9]``, +0.107 ns, and -0.097 ns under Liberty 0.1.4
+     - lane table +2.466 ns routed
+   * - global-route estimate with layer values fitted to the extraction,
+       the LEF's via resistances and the corners' capacitance scale
+     - ``ae58d61``, ``7ef27ee``
+     - ``scripts/estimate_compare.tcl`` on run 035: +0.039 ns estimated
+       against -0.616 ns extracted on the same netlist
+     - 0.1 to 0.4 ns pessimistic on most groups; 0.656 ns optimistic on the
+       gatherer's read, in the most crowded tiles
+   * - the gatherer's 96 clock gates on a grid once the tree is built
+     - ``0da675e``
+     - ``scripts/lane_study.sh`` on run 035: the gates, roots and pads were
+       stacked over the conjugate rows, whose window went from 0.66 to 0.93
+       density at the tree stage
+     - conjugate rows +0.882 ns routed (-0.616 ns in run 035); three
+       gatherer clock buffers exceed the 0.3 ns clock-path transition
+   * - abstract obstruction over the whole outline with the pins cut out,
+       ``SYMMETRY X Y``, and a check that fails on release 1.0's abstract
+     - ``41bcbc8``
+     - release 1.0's abstract: 7.5 um unblocked at the east edge, pins under
+       the obstruction, no ``SYMMETRY``
+     - ``make views-check`` passes on run 036's abstract: six layers, 215 pins, no fault
+   * - release review of the RTL changes, rows T1 to T11
+     - ``d206460``
+     - the lane's pipeline and the gatherer's write path changed
+     - every case agrees with release 1.0 cycle for cycle; three cases are
+       reached by no bench test (T3, T6, T8)
+   * - locked testbench and bench cases copied into the project
+     - unchanged files
+     - the lock now holds the testbench
+     - sign-off ``lock`` passes
+
+.. list-table:: Release 1.0 against flow run 036
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 035)
+     - run 036
+   * - verdict
+     - SIGNOFF OPEN, mutant check open
+     - SIGNOFF FAIL (slack)
+   * - setup, slow corner
+     - +0.107 ns
+     - -0.063 ns at one endpoint (gatherer read)
+   * - routed, before the ECO stage
+     - -0.616 ns (lane conjugate rows)
+     - -0.653 ns (gatherer read)
+   * - clock buffers added for useful skew
+     - 39 on 22 registers
+     - 27 on 4 registers
+   * - hold, fast corner
+     - +0.051 ns
+     - +0.050 ns
+   * - logic cells
+     - 63,966
+     - 63,575
+   * - power on the workload
+     - 75.12 mW (clock network 33.8 mW)
+     - 76.26 mW (clock network 34.91 mW)
+   * - kit cell Liberty 0.1.4, setup
+     - -0.151 ns at 17 endpoints
+     - -0.128 ns at one endpoint (the gatherer read path above)
+   * - clock-path transition, slow corner
+     - 0.225 ns
+     - 0.326 ns, three pins over 0.3 ns
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of the Mammoth-NPRACH block to chip
 integration. Flow run 035 built it with ``make signoff`` from a clean clone
 of ``6f748c4``, placed beside the locked limits, with an empty build folder,
-and the git tag ``v1.0`` marks the commit that records it. The commits
-between ``6f748c4`` and the tag change documents, the pending list and run
-records, and no input of the flow stages.
+and commit ``b2dcdae`` records it. The commits between ``6f748c4`` and
+``b2dcdae`` change documents, the pending list and run records, and no input
+of the flow stages. Release 1.0 is rebuilt with ``git checkout b2dcdae``
+followed by ``make signoff`` in a clean clone placed beside the locked
+limits.
 
 The block is **not signed off**. Sign-off ended in SIGNOFF OPEN with
 28 checks passed, the lock among them, and the mutant check open as
@@ -14,7 +141,7 @@ a fault of the command (Open items below). The release goes out from this
 run all the same, with every open item and its figure listed here.
 
 Contents
---------
+~~~~~~~~
 
 ``make views`` writes the set into ``build/views/`` from the final database,
 and ``make views-check`` checks it. None of these files is kept in the
@@ -42,7 +169,7 @@ The integration notes (Mammoth-NPRACH integration) describe the outline,
 pins, power grid, clocks, resets, scan and what the timing models leave out.
 
 Verdict and figures
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Flow run 035 ended in SIGNOFF OPEN: 28 checks passed, the lock among them,
 the mutant check is open, and frozen, rebuilt, levels, faults and record do
@@ -91,7 +218,7 @@ them passed.
      - 25 of 30, open
 
 Hand-off checks
----------------
+~~~~~~~~~~~~~~~
 
 ``make views-check`` found all 213 ports of the abstract on their edges.
 It timed the hand-off set alone (netlist, corner SPEF, hand-off SDC and the
@@ -173,7 +300,7 @@ the ``clk`` ports, which the chip's own derates on the model's arcs must
 cover (integration notes, What the models leave out).
 
 Open items
-----------
+~~~~~~~~~~
 
 Each item is described with its reason in the sign-off status document
 (Mammoth-NPRACH sign-off status, Open items).
