@@ -44,6 +44,16 @@ read_extracted $out/5_2_route.odb $out/5_3_eco.0.spef
 # (run 021). So they are read once the routed design is extracted.
 read_constraints
 report_state "routed"
+
+# Targets
+# Patch rounds go on while setup is under the release's sign-off target of
+# +0.1 ns, a register clock pin is over its limit, a clock-path pin is
+# within 10% of the constraints' 0.3 ns (eco_clock_drivers), or hold is
+# missed. The full round repairs data transitions to the global route
+# stage's 1.2 ns, on extracted parasitics (flow/global_route.tcl).
+set setup_target 0.1
+set clock_path_limit 0.27
+set_max_transition 1.2 [current_design]
 file delete $out/5_3_eco.closure.rpt
 report_closure $out/5_3_eco.closure.rpt "routed, before the ECO stage"
 
@@ -51,9 +61,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set patch [expr {$round > 1}]
   if {$patch} {
     set clock_pins [eco_clock_pins_over 0.150]
+    set clock_drivers [eco_clock_drivers $clock_path_limit 0]
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
-    if {$clock_pins == 0 && $setup >= 0.0 && $hold >= 0.0} {
+    if {$clock_pins == 0 && $clock_drivers == 0 && $setup >= $setup_target && $hold >= 0.0} {
       puts "eco round $round: nothing to mend"
       break
     }
@@ -73,8 +84,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
   set_dont_use $delay_cells
   if {$patch} {
-    if {$setup < 0.0} { eco_useful_skew 0.1 0.15 6 }
+    if {$setup < $setup_target} { eco_useful_skew $setup_target 0.15 6 }
     if {$clock_pins > 0} { eco_clock_pins 0.150 }
+    if {$clock_drivers > 0} { eco_clock_drivers $clock_path_limit }
   } else {
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -repair_tns 100

@@ -89,7 +89,16 @@ proc eco_clock_pins {limit} {
 # as long as its outputs keep the margin and half a nanosecond more. The
 # path ends are read out in full before any pin is asked for its slack,
 # since that query times the design again under them.
-proc eco_useful_skew {margin step max_stages} {
+#
+# Hold bound
+# A later clock takes the same time from the hold slack of the register's
+# own inputs. In run 036 nine buf_4s moved acc_q_2[8]'s clock by 0.514 ns
+# at the fast corner (0.057 ns a stage) and left its D pin +0.033 ns of
+# hold, which a later hold repair then filled with a 1.06 ns delay cell on
+# its setup path. So a chain is also kept to the hold slack of the
+# register's data, scan and reset inputs less the hold margin, at
+# hold_step (0.07 ns) a stage, and no hold repair follows from the skew.
+proc eco_useful_skew {margin step max_stages {hold_margin 0.05} {hold_step 0.07}} {
   set ends {}
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
     lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
@@ -109,14 +118,22 @@ proc eco_useful_skew {margin step max_stages} {
   dict for {name entry} $registers {
     lassign $entry clock outputs slack
     set out_slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property [get_pins $pin] slack_max}]]
-    set stages [expr {min($max_stages, int(ceil(($margin - $slack) / $step)),
-      int(floor(($out_slack - $margin - 0.5) / $step)))}]
-    dict set registers $name [list $clock $stages $slack $out_slack]
+    set inputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input && name != CLK"]
+    set hold_slacks {}
+    foreach pin $inputs {
+      set pin_slack [get_property $pin slack_min]
+      if {$pin_slack ne "" && $pin_slack < 1e29} { lappend hold_slacks $pin_slack }
+    }
+    set in_hold [expr {[llength $hold_slacks] ? [tcl::mathfunc::min {*}$hold_slacks] : 1e30}]
+    set stages [expr {max(0, min($max_stages, int(ceil(($margin - $slack) / $step)),
+      int(floor(($out_slack - $margin - 0.5) / $step)),
+      int(floor(($in_hold - $hold_margin) / $hold_step))))}]
+    dict set registers $name [list $clock $stages $slack $out_slack $in_hold]
   }
   set added 0
   dict for {name entry} $registers {
-    lassign $entry clock stages slack out_slack
-    puts "eco: $name, setup slack [format %.3f $slack] ns in and [format %.3f $out_slack] ns out, $stages clock buffers"
+    lassign $entry clock stages slack out_slack in_hold
+    puts "eco: $name, setup slack [format %.3f $slack] ns in and [format %.3f $out_slack] ns out, hold [format %.3f $in_hold] ns in, $stages clock buffers"
     lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
       set net [get_full_name [get_nets -of_objects [get_pins $clock]]]
@@ -142,4 +159,50 @@ proc eco_clock_pins_over {limit} {
     if {[get_property $pin slew_max] > $limit} { incr count }
   }
   return $count
+}
+
+# Clock buffers whose inputs are over the clock-path limit
+# The constraints limit every clock-path pin to 0.3 ns. In run 036 three
+# inputs of gatherer tree buffers read 0.311 to 0.326 ns at the slow corner
+# once routed, where the tree stage's estimate read under 0.2 ns: a buf_8
+# root that drove eight buf_8s over about 600 um of wire, and a buf_8 that
+# drove two buf_16s 110 and 180 um away. Register clock pins are taken by
+# eco_clock_pins above; here each other clock-path pin over the limit
+# gets its driver one size up (buf_4 to buf_8 to buf_16), which keeps
+# the tree's shape and routes only the driver's two nets again. A driver
+# that is already a buf_16, or a clock gate, is reported and left.
+proc eco_clock_drivers {limit {change 1}} {
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set drivers [dict create]
+  foreach pin [get_pins */*] {
+    if {![sta::is_clock $pin]} continue
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_name $pin] eq "CLK"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {![dict exists $drivers $name] || $slew > [dict get $drivers $name]} {
+      dict set drivers $name $slew
+    }
+  }
+  set resized 0
+  dict for {name slew} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    if {![dict exists $sizes $master]} {
+      puts "eco: clock driver $name ($master) drives a pin at [format %.3f $slew] ns and has no larger size"
+      continue
+    }
+    if {!$change} { incr resized; continue }
+    set larger [dict get $sizes $master]
+    puts "eco: clock driver $name, $master to $larger, its loads at up to [format %.3f $slew] ns"
+    [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $larger]
+    incr resized
+  }
+  if {$change} {
+    puts "eco: $resized clock drivers resized for clock-path pins over [expr {$limit * 1000}] ps at the slow corner"
+  }
+  return $resized
 }

@@ -35,6 +35,21 @@ proc report_shift {label} {
 set hold [report_shift "routed"]
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
 
+# Register data pins
+# A register's D pin has the same clocks in both modes, so its hold is the
+# functional mode's, which the functional rounds repair with the functional
+# setup slack in view. Here the setup check runs against the 40 ns shift
+# period, so the resizer takes any delay cell as free: in run 036 this step
+# put a 1.06 ns delay cell (hold35264) on the gatherer's read into
+# acc_q_2[8]/D, whose functional setup went from +0.058 to -0.063 ns. The
+# step therefore repairs only what shift adds: the chain links (SCD), the
+# scan ports and the resets. Every D pin's hold is still reported at
+# sign-off in both modes.
+set data_pins [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "name == D"]
+puts "eco shift: hold at [llength $data_pins] register D pins left to the functional rounds"
+set_false_path -hold -to $data_pins
+set hold [report_shift "routed, D pins left out"]
+
 # Repair
 # As in the functional rounds, only delay cells and buffers from buf_4 up
 # are used. The resizer moves only the loads that miss hold onto a new
@@ -57,6 +72,8 @@ if {$hold < $margin} {
   puts "eco shift: nothing to mend"
 }
 
+# The report shows every hold check of the mode, D pins included
+reset_path -hold -to $data_pins
 set report $out/5_3_eco.shift.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report

@@ -38,6 +38,21 @@ report_closure $out/5_1_grt.closure.rpt "global route, before repair"
 # Hold keeps its margin of 0.05 ns from the tree stage. Incremental global
 # routing after repair failed here with GRT-0229 (an edge usage of 65534),
 # so the design is routed again in full after each change.
+#
+# Data transition limit
+# The gatherer's read is an AND-OR tree of nand4, nand3, a221oi, a22oi and
+# o21ai cells, which the kit has in one drive only, so sizing cannot make
+# them stronger. The Liberty allows 2.5 ns, and on run 036's global route
+# a nand4_1 drove 0.109 pF with a 2.0 ns transition and a 2.1 ns delay;
+# extracted, 0.123 pF and 2.2 ns. Repair stopped at +0.009 ns on the
+# estimate, and the routed read missed by 0.653 ns. A limit of 1.2 ns on
+# every data pin before repair_design puts buffers after such gates: on
+# run 036's tree database the read went from -0.250 to +0.021 ns at global
+# route for 153 buffers (1.0 ns: +0.037 ns for 436 buffers, with clock
+# detours in the full gatherer rows). The limit holds in this session only;
+# the constraints keep the Liberty's.
+set data_slew_limit 1.2
+set_max_transition $data_slew_limit [current_design]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
@@ -45,6 +60,14 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# No second pass
+# The full reroute makes new long nets (trial on run 036: a nand2_1 on
+# 0.226 pF with 2.16 ns). A second repair_design on the new routes and a
+# third full global route were tried on run 036's tree database: -0.026 ns
+# after the first repair, -0.436 ns after the third route, since each full
+# route sends other nets round the crowded tiles. The ECO stage repairs the
+# same limit on extracted parasitics instead (flow/eco.tcl).
 puts "global route: after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
