@@ -90,15 +90,18 @@ proc eco_clock_pins {limit} {
 # path ends are read out in full before any pin is asked for its slack,
 # since that query times the design again under them.
 #
-# Hold bound
+# Hold
 # A later clock takes the same time from the hold slack of the register's
-# own inputs. In run 036 nine buf_4s moved acc_q_2[8]'s clock by 0.514 ns
-# at the fast corner (0.057 ns a stage) and left its D pin +0.033 ns of
-# hold, which a later hold repair then filled with a 1.06 ns delay cell on
-# its setup path. So a chain is also kept to the hold slack of the
-# register's data, scan and reset inputs less the hold margin, at
-# hold_step (0.07 ns) a stage, and no hold repair follows from the skew.
-proc eco_useful_skew {margin step max_stages {hold_margin 0.05} {hold_step 0.07}} {
+# own inputs: in run 036 nine buf_4s moved acc_q_2[8]'s clock by 0.514 ns
+# at the fast corner and left its D pin +0.033 ns of hold. The hold repair
+# of the same round runs in the functional mode, where the resizer sees
+# the setup slack and puts its delay cells on the short paths' own
+# branches; the shift step no longer repairs D pins (flow/eco_shift.tcl).
+# A chain kept to the input hold slack less 0.05 ns, at 0.07 ns a stage,
+# was tried on run 036's routed database: after the full round it allowed
+# acc_q_2[17], at -0.459 ns, two of the four stages that it needed. The
+# chain is therefore not bounded by hold; the input hold slack is printed.
+proc eco_useful_skew {margin step max_stages} {
   set ends {}
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
     lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
@@ -126,8 +129,7 @@ proc eco_useful_skew {margin step max_stages {hold_margin 0.05} {hold_step 0.07}
     }
     set in_hold [expr {[llength $hold_slacks] ? [tcl::mathfunc::min {*}$hold_slacks] : 1e30}]
     set stages [expr {max(0, min($max_stages, int(ceil(($margin - $slack) / $step)),
-      int(floor(($out_slack - $margin - 0.5) / $step)),
-      int(floor(($in_hold - $hold_margin) / $hold_step))))}]
+      int(floor(($out_slack - $margin - 0.5) / $step))))}]
     dict set registers $name [list $clock $stages $slack $out_slack $in_hold]
   }
   set added 0
