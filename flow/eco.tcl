@@ -62,8 +62,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$patch} {
     set clock_pins [eco_clock_pins_over 0.150]
     set clock_drivers [eco_clock_drivers $clock_path_limit 0]
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     if {$clock_pins == 0 && $clock_drivers == 0 && $setup >= $setup_target && $hold >= 0.0} {
       puts "eco round $round: nothing to mend"
       break

@@ -173,6 +173,15 @@ proc eco_clock_pins_over {limit} {
 # gets its driver one size up (buf_4 to buf_8 to buf_16), which keeps
 # the tree's shape and routes only the driver's two nets again. A driver
 # that is already a buf_16, or a clock gate, is reported and left.
+#
+# A gate's root buffer stands beside its gate, and the kit has its clock
+# gate in one drive only. In run 037's first pass, the root of bin 26's
+# entry clock went from buf_8 to buf_16 for loads at 0.367 ns, which then
+# read under the limit, but the gate's own output rose to 0.302 ns with the
+# larger input. A resized buffer whose input a clock gate drives therefore
+# gets a buf_8 of its own between the gate and it, at its location, so the
+# gate sees a buf_8's input as before; that branch's clock comes one
+# buf_8 later (about 0.1 ns at the slow corner), which the round times.
 proc eco_clock_drivers {limit {change 1}} {
   set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set drivers [dict create]
@@ -200,8 +209,25 @@ proc eco_clock_drivers {limit {change 1}} {
     if {!$change} { incr resized; continue }
     set larger [dict get $sizes $master]
     puts "eco: clock driver $name, $master to $larger, its loads at up to [format %.3f $slew] ns"
-    [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $larger]
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
     incr resized
+    set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set input_net [get_nets -of_objects $input]
+    set source [get_pins -quiet -of_objects $input_net -filter "direction == output"]
+    if {$source ne "" && [string match sg13g2_slgcp* [get_property [get_cells -of_objects $source] ref_name]]} {
+      lassign [$inst getLocation] x y
+      global eco_pre_roots
+      if {![info exists eco_pre_roots]} { set eco_pre_roots 0 }
+      puts "eco: clock driver $name is driven by clock gate [get_full_name [get_cells -of_objects $source]], buf_8 eco_clock_pre_$eco_pre_roots put between them"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $input_net] -load_pins [list $input] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_pre_$eco_pre_roots -net_name eco_clock_pre_net_$eco_pre_roots
+      incr eco_pre_roots
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match eco_clock_pre_net_* [$net getName]]} { $net setSigType CLOCK }
   }
   if {$change} {
     puts "eco: $resized clock drivers resized for clock-path pins over [expr {$limit * 1000}] ps at the slow corner"
