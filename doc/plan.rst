@@ -803,6 +803,25 @@ clock-pin slew on that read and on the gatherer's entry clock leaves in
 flow run 019. The gatherer's rows are still 89 to 98% full after the
 clock tree.
 
+Data transition limit
+---------------------
+
+The gatherer's read is an AND-OR tree of ``nand4``, ``nand3``, ``a221oi``,
+``a22oi`` and ``o21ai`` cells, which the kit has in one drive only, so
+sizing cannot make them stronger, and the route stage's sizing adds no
+buffer. The Liberty allows a transition of 2.5 ns. In flow run 036 a
+``nand4_1`` on the read drove 0.109 pF with a 2.0 ns transition at global
+route and 0.123 pF with 2.2 ns once extracted, repair stopped at +0.009 ns
+on the estimate, and the routed read missed by 0.653 ns. The global route
+stage and the ECO stage's full round therefore hold every data pin to
+1.2 ns before ``repair_design``, in their own sessions; the constraints
+keep the Liberty's limit. On run 036's tree database this took the read
+from -0.250 to +0.021 ns at global route for 153 buffers; 1.0 ns gave
++0.037 ns for 436 buffers and detoured a clock in the full gatherer rows.
+A second repair after the global reroute, with a third full global route,
+read -0.436 ns, since each full route sends other nets round the crowded
+tiles, so there is none.
+
 ECO stage
 ---------
 
@@ -827,7 +846,8 @@ repairs the routed design on extracted parasitics:
    than sign-off's (flow run 021).
 3. Slew and capacitance, then setup, then hold (with the margin of 0.05 ns
    of the earlier stages) are repaired, with the delay cells kept for hold.
-   Only new and resized cells move.
+   Only new and resized cells move. Data pins are held to a transition of
+   1.2 ns here, as at global route (see Data transition limit below).
 4. The changed nets get new global routes, every signal wire is taken up,
    and the design is routed in detail again on its global routes, with fill
    in place.
@@ -855,7 +875,9 @@ setup to -0.046 ns before routing and read -0.796 ns after it. Its sized
 cells found no room in the gatherer's full rows, and legalization moved 444
 cells by 55 um on average, so their nets were longer than the repair had
 seen. Patch rounds (``flow/eco_patch.tcl``) therefore follow while a
-register clock pin is over the slew limit, or setup or hold is missed, up to
+register clock pin is over the slew limit, a clock-path pin is near the
+constraints' limit, setup is under the target of +0.1 ns, or hold is
+missed, up to
 ``ECO_ROUNDS`` rounds in all (four by default). A patch round sizes
 nothing:
 
@@ -863,13 +885,26 @@ nothing:
    the margin and 0.5 ns to spare, gets a chain of ``buf_4`` ahead of its
    clock pin, one for each 0.15 ns it misses the margin of 0.1 ns by (six
    at most). The gatherer's accumulator registers have 2.8 ns or more of
-   slack on their outputs.
+   slack on their outputs. The later clock takes the same time from the
+   hold slack of the register's inputs, which the same round's hold repair
+   restores on the short paths' own branches. A chain kept to the input
+   hold slack less 0.05 ns was tried on run 036's routed database: after
+   the full round it allowed ``acc_q_2[17]`` (-0.459 ns) two of the four
+   stages that it needed, and setup stayed at -0.204 ns through four
+   rounds, so the chain is not bounded by hold.
 6. Every register clock pin over 150 ps at the slow corner (the
    specification's limit is 150 ps at the typical corner; the slow corner
    reads 1.17 to 1.23 times as much there) goes, with its neighbours within
    50 um, onto a ``buf_4`` of its own.
-7. Hold is repaired with a margin of 0.02 ns, and only the changed nets are
-   routed again, the rest staying as extracted.
+7. Every other clock-path pin over 0.27 ns at the slow corner (the
+   constraints limit clock paths to 0.3 ns) gets its driver one size up,
+   ``buf_4`` to ``buf_8`` to ``buf_16``. In flow run 036 three inputs of
+   gatherer tree buffers read 0.311 to 0.326 ns once routed, where the
+   tree stage's estimate read under 0.2 ns.
+8. Hold is repaired with a margin of 0.02 ns, in the functional mode, where
+   the resizer sees the setup slack of each path that a delay cell would
+   lengthen, and only the changed nets are routed again, the rest staying
+   as extracted.
 
 Tried on run 018's first-round database (run 019), two patch rounds took
 setup from -0.796 ns to +0.114 ns and every register clock pin under 115 ps
@@ -896,6 +931,16 @@ routes only the changed nets, as a patch round does. Tried on run 025's ECO
 database (run 026), it added 12 cells and changed 24 nets, which took the
 ``rst_n`` removal from +0.011 to +0.250 ns and the worst shift hold to
 +0.050 ns, both at the fast corner.
+
+The shift step repairs only what shift mode adds: the chain links
+(``SCD``), the scan ports and the resets. A register's ``D`` pin has the
+same clocks in both modes, and the functional rounds repair its hold with
+the functional setup slack in view. In shift the setup check runs against
+the 40 ns shift period, so every delay cell looks free: in flow run 036
+the step put a 1.06 ns delay cell on the gatherer's read into
+``acc_q_2[8]``, whose hold useful skew had squeezed to +0.033 ns, and its
+functional setup went from +0.058 to -0.063 ns
+(``scripts/shift_hold_trace.tcl``).
 
 The final stage times the routed design on the same extraction. Extracted
 in its own session without the cut resistances and the capacitance scale,

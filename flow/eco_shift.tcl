@@ -73,7 +73,7 @@ if {$hold < $margin} {
 }
 
 # The report shows every hold check of the mode, D pins included
-reset_path -hold -to $data_pins
+unset_path_exceptions -hold -to $data_pins
 set report $out/5_3_eco.shift.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report

@@ -385,4 +385,4 @@ WNS, TNS and hold are sign-off's own.
      - 0
      - 0
      - 1,966,472
-     - group sums start at the rounding constant, table ROM read registered, fitted global-route estimate, gatherer clock gates on a grid, full abstract: run 035's worst paths meet routed (conjugate rows +0.882 ns), but the gatherer's read falls to -0.653 ns before the ECO stage and misses sign-off by 0.063 ns after the final stage's antenna repair; own clock-path transition check fails at three gatherer clock buffers (0.326 ns); SIGNOFF FAIL (slack)
+     - group sums start at the rounding constant, table ROM read registered, fitted global-route estimate, gatherer clock gates on a grid, full abstract: run 035's worst paths meet routed (conjugate rows +0.882 ns), but the gatherer's read falls to -0.653 ns before the ECO stage and misses sign-off by 0.063 ns after the ECO stage's shift step put a 1.06 ns hold cell on it; own clock-path transition check fails at three gatherer clock buffers (0.326 ns); SIGNOFF FAIL (slack)
