@@ -132,7 +132,7 @@ First review
      - Their region is the opening column plus the corridor east of the
        correlation memory.
      - CI density report per region at global placement, failing above 0.70
-     - the density check passes, but the gatherer's registers are placed in the middle of the corridor and not in this region (flow runs 010 to 019), where its rows are 89 to 98% full after the clock tree; with ``buf_8`` clock leaves and the ECO stage's patch rounds, setup and every clock-pin slew are met there (flow run 019), and with each gate locked beside its root buffer the clock-path slew is met too (+0.047 ns setup, 0.208 ns worst clock-path slew, flow run 020; +0.115 ns and 0.226 ns in flow run 022); in flow run 036 the gatherer's read, in the densest part of the corridor, misses setup by 0.063 ns at sign-off, and with the gatherer's clock gates on a grid three of its clock buffers reach 0.311 to 0.326 ns against the 0.3 ns clock-path limit: open
+     - the density check passes, but the gatherer's registers are placed in the middle of the corridor and not in this region (flow runs 010 to 019), where its rows are 89 to 98% full after the clock tree; with ``buf_8`` clock leaves and the ECO stage's patch rounds, setup and every clock-pin slew are met there (flow run 019), and with each gate locked beside its root buffer the clock-path slew is met too (+0.047 ns setup, 0.208 ns worst clock-path slew, flow run 020; +0.115 ns and 0.226 ns in flow run 022); in flow run 036 the gatherer's read, in the densest part of the corridor, missed setup by 0.063 ns at sign-off, and with the gatherer's clock gates on a grid three of its clock buffers reached 0.311 to 0.326 ns against the 0.3 ns clock-path limit; in flow run 038, with a 1.2 ns data transition limit on the read's single-drive gates and the ECO stage sizing up clock-path drivers over 0.27 ns, setup meets by 0.230 ns at sign-off with no useful skew and the worst clock-path pin reads 0.238 ns, but the routed read still misses by 0.529 ns before the ECO stage: open
    * - R14
      - The phase-generator loop is about 6.3 ns of the 6.94 ns available at
        the slow corner.
@@ -140,7 +140,7 @@ First review
      - Parallel-prefix adders, the load merged into the select, the loop's
        registers placed together.
      - placed and routed slack per lane
-     - passes: routed +3.025 ns at the slow corner (flow run 036; +2.991 ns in run 035, +3.013 ns in run 028; +2.668 ns on the frozen RTL in runs 025 and 027, +2.876 ns in runs 022 and 023)
+     - passes: routed +2.999 ns at the slow corner (flow run 038; +3.025 ns in run 036, +2.991 ns in run 035, +3.013 ns in run 028; +2.668 ns on the frozen RTL in runs 025 and 027, +2.876 ns in runs 022 and 023)
    * - R15
      - Sign-off lets the netlist hold 1.5 times ``cells``, so 64,000 admits
        96,000 logic cells.
@@ -149,7 +149,7 @@ First review
        configuration sets the size ratio to 1.0 and the check holds the
        netlist to 64,000.
      - sign-off ``size``
-     - passes: 63,575 logic cells against the 64,000 ceiling (flow run 036, whose changes took cells out, so the size ratio stays at 1.0); 63,966 (flow run 035, with the timing fixes after the freeze); 62,506 (flow run 028); 62,888 once synthesis removes the logic that only the adders' kept nets held (flow runs 024 to 027); 64,353 before (flow runs 018 to 023)
+     - passes: 63,575 logic cells against the 64,000 ceiling (flow runs 036 and 038, whose changes took cells out or added only buffers, so the size ratio stays at 1.0); 63,966 (flow run 035, with the timing fixes after the freeze); 62,506 (flow run 028); 62,888 once synthesis removes the logic that only the adders' kept nets held (flow runs 024 to 027); 64,353 before (flow runs 018 to 023)
 
 Second review
 -------------

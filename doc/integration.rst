@@ -4,19 +4,16 @@ Mammoth-NPRACH integration
 Mammoth-NPRACH is the NPRACH preamble detector of the NB-IoT base-station
 baseband, hardened flat on IHP SG13G2 with a 140 MHz core clock and six SRAM
 macros. The baseband ASIC holds two instances, one per track sector. Every
-figure here names the flow run it comes from, flow run 036, the build of
-the main branch for release 1.1. That run missed setup at sign-off by
-0.063 ns, so release 1.1 is not made, and release 1.0 (commit ``b2dcdae``,
-flow run 035) stays the hand-off, with these notes as of that commit. Port
-and register behaviour is in the interface document (Mammoth-NPRACH
-interface).
+figure here names the flow run it comes from, flow run 038, the release
+run of release 1.1 (recorded by the commit that adds run 038's record). Port and register behaviour
+is in the interface document (Mammoth-NPRACH interface).
 
 Outline and orientation
 -----------------------
 
 The block is a 4:1 rectangle, frozen with the RTL.
 
-.. list-table:: Outline (flow run 036)
+.. list-table:: Outline (flow run 038)
    :header-rows: 1
 
    * - item
@@ -48,7 +45,7 @@ Every signal pin sits on the die edge. The positions below are pin centres
 along the edge in R0, with x counted from the west edge and y from the south
 edge. The exact shapes are in the abstract.
 
-.. list-table:: Pin map by edge (flow run 036)
+.. list-table:: Pin map by edge (flow run 038)
    :header-rows: 1
 
    * - edge
@@ -88,7 +85,7 @@ edge. The exact shapes are in the abstract.
      -
 
 That makes 213 signal pins, all found on their edges in the abstract and the
-slow timing model of flow run 036 by ``make views-check``. The supply pins
+slow timing model of flow run 038 by ``make views-check``. The supply pins
 are the TopMetal1 straps below. Every output comes straight from a flop. The
 functional constraints leave the chip 2.9 ns on each tone port, 3.2 ns on
 each report port and 10 ns on each register-port signal, as input and output
@@ -103,7 +100,7 @@ Standard cells sit on Metal1 rails, and Metal5 stripes over the SRAMs carry
 their supply up. The block's supply pins are its TopMetal1 straps, and
 nothing is drawn on TopMetal2.
 
-.. list-table:: TopMetal1 straps (flow run 036)
+.. list-table:: TopMetal1 straps (flow run 038)
    :header-rows: 1
 
    * - net
@@ -127,7 +124,7 @@ are supply pins like the others.
 The chip's TopMetal2 grid must cross the block east-west, with VDD and VSS
 straps alternating and each net's straps at most 75.6 um apart, and drop a
 TopVia2 wherever a TopMetal2 strap crosses a TopMetal1 strap of its own net.
-Sign-off's IR run in flow run 036 assumed exactly such a grid. In R0 block
+Sign-off's IR run in flow run 038 assumed exactly such a grid. In R0 block
 coordinates it fed VSS at y = 26.46 + 75.6 k (k = 0 to 11) and VDD at
 y = 64.26 + 75.6 k (k = 0 to 10), with an ideal source at each crossing, 568
 VSS and 513 VDD feed points in all (``signoff/nprach.sources.toml``, written by
@@ -135,7 +132,7 @@ VSS and 513 VDD feed points in all (``signoff/nprach.sources.toml``, written by
 mirrored. A chip grid with wider spacing was not analysed, and the IR run
 must then be repeated with its own feed points.
 
-.. list-table:: Static IR drop on the workload (flow run 036)
+.. list-table:: Static IR drop on the workload (flow run 038)
    :header-rows: 1
 
    * - net
@@ -145,11 +142,11 @@ must then be repeated with its own feed points.
      - 0.07% (0.88 mV)
      - 2.4%
    * - VSS
-     - 0.08% (0.91 mV)
-     - 2.5%
+     - 0.08% (0.92 mV)
+     - 2.6%
 
-The drop was computed at the workload's power of 76.26 mW at the typical
-corner (flow run 036). A chip that shares the 3% between its own grid and
+The drop was computed at the workload's power of 76.18 mW at the typical
+corner (flow run 038). A chip that shares the 3% between its own grid and
 the block's can give the block as little as about 3% of it.
 
 Clocks
@@ -171,7 +168,7 @@ constraints' 5% derates. They use the same extraction of the final layout as
 the hand-off SPEF, one at nominal RC, and the constraints' driving cell
 (``sg13g2_buf_4``) at the clock port. ``make clock-report`` measures them.
 
-.. list-table:: Insertion delay and skew, functional mode (flow run 036)
+.. list-table:: Insertion delay and skew, functional mode (flow run 038)
    :header-rows: 1
 
    * - clock, corner
@@ -182,61 +179,62 @@ the hand-off SPEF, one at nominal RC, and the constraints' driving cell
      - skew (ns)
    * - ``clk``, slow
      - 10,110 registers
-     - 2.547
-     - 2.894
-     - 4.132
-     - 1.584
+     - 2.545
+     - 2.883
+     - 3.301
+     - 0.756
    * - ``clk``, slow
      - 6 SRAMs
-     - 1.861
-     - 2.026
-     - 2.106
-     - 0.245
+     - 1.859
+     - 2.017
+     - 2.107
+     - 0.248
    * - ``clk``, slow
      - all 10,116
-     - 1.861
-     - 2.893
-     - 4.132
-     - 2.271
+     - 1.859
+     - 2.883
+     - 3.301
+     - 1.442
    * - ``clk``, fast
      - 10,110 registers
-     - 1.223
-     - 1.365
-     - 1.883
-     - 0.660
+     - 1.220
+     - 1.358
+     - 1.556
+     - 0.336
    * - ``clk``, fast
      - 6 SRAMs
-     - 0.945
-     - 0.977
-     - 1.014
-     - 0.069
+     - 0.943
+     - 0.968
+     - 0.992
+     - 0.049
    * - ``clk``, fast
      - all 10,116
-     - 0.945
-     - 1.365
-     - 1.883
-     - 0.938
+     - 0.943
+     - 1.357
+     - 1.556
+     - 0.612
    * - ``cfg_clk``, slow
      - 91 registers
-     - 0.429
+     - 0.430
      - 0.435
-     - 0.442
-     - 0.013
+     - 0.443
+     - 0.012
    * - ``cfg_clk``, fast
      - 91 registers
-     - 0.185
+     - 0.186
      - 0.192
-     - 0.200
+     - 0.201
      - 0.015
 
 The slow corner is 1.08 V and 125 C, the fast one 1.32 V and -40 C (SRAMs
--55 C). In flow run 036 the latest ``clk`` pins (up to 4.132 ns at the slow
-corner) are the four gatherer read registers that the ECO stage delayed for
-setup (``acc_q_2[8]`` the latest), and the earliest SRAM clock is the
+-55 C). In flow run 038 the latest ``clk`` pin (3.301 ns at the slow
+corner) is a gatherer entry register that the ECO stage moved onto a clock
+buffer of its own for clock-pin slew (``gen_antenna[0].gen_bin[35]``), no
+register's clock is delayed for setup, and the earliest SRAM clock is the
 transform memory's. Sign-off reads slightly different arrivals, because it
 scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the
 fast one. It gives the mean ``cfg_clk`` arrival at the port registers of
-flow run 036 as 0.441 ns slow and 0.190 ns fast.
+flow run 038 as 0.441 ns slow and 0.190 ns fast.
 
 Resets
 ------
@@ -276,7 +274,7 @@ The block has eight scan chains that hold all of its 10,201 flops. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock
 domain.
 
-.. list-table:: Scan chains (flow run 036)
+.. list-table:: Scan chains (flow run 038)
    :header-rows: 1
 
    * - chains
@@ -290,7 +288,7 @@ domain.
      - 91
 
 Shift runs at 25 MHz on both clocks. ``scan_en`` also drives the test enable
-of every clock gate, so every gate is open in shift. In flow run 036,
+of every clock gate, so every gate is open in shift. In flow run 038,
 ``make scan-sim`` shifted 256 bits through each chain of the final netlist
 with none wrong.
 
@@ -334,7 +332,7 @@ TopMetal1 supply straps). The chip router can then reach each pin from
 outside the block, and its wires keep the same distance from the block's
 metal as they would in the full layout. No cut layer is blocked, because a
 via needs metal on both of its layers and only the pins are left open.
-TopMetal2 is left entirely to the chip, and in flow run 036 the GDS has no
+TopMetal2 is left entirely to the chip, and in flow run 038 the GDS has no
 shape on it (``make topmetal2``). The project defines no halo outside the
 outline.
 
@@ -434,7 +432,7 @@ What the models leave out
 * Derates. The models are written without the 5% derates of the block's
   constraints, and the chip's own derates apply to their arcs. At the slow
   corner the derated block needs 0.21 to 0.24 ns more on the ``clk`` ports
-  than the model's arcs give (flow run 036).
+  than the model's arcs give (flow run 038).
 * Scan shift. No model describes the shift mode, which the shift constraints
   cover. ``scan_en`` and ``scan_mode`` have no arcs, because they are held
   constant in functional mode, ``scan_in`` has only a setup arc on its

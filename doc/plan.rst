@@ -611,7 +611,8 @@ release 1.0's count:
    * - the lane table's ROM read registered inside the table, in place of
        the last address stage (``ea8424b``, with the ROM still a function)
      - -136
-   * - total, sign-off's count (flow run 036)
+   * - total, sign-off's count (flow runs 036 and 038; the flow changes of
+       run 038 add buffers only, which the count leaves aside)
      - 63,575 (63,966 in flow run 035)
 
 The count leaves 425 cells under the ceiling, so the review
@@ -749,10 +750,14 @@ corner. Three steps keep the tree inside these limits:
   stacked all 96 gates, their roots and 75 balancing pads on one spot over
   the lane's conjugate product rows, which went from 0.66 to 0.93 density
   at the tree stage (flow run 035). On the grid the conjugate rows meet by
-  0.882 ns routed before the ECO stage (flow run 036), but some gates stand
-  farther from their registers, and three inputs of their first tree
-  buffers reach 0.311 to 0.326 ns at the slow corner, over the limit. The
-  grid must keep each gate within reach of its registers (open).
+  0.882 ns routed before the ECO stage (flow run 036; 0.860 ns in flow run
+  038), but some gates stand farther from their registers, and in flow
+  run 036 three inputs of their first tree buffers reached 0.311 to
+  0.326 ns at the slow corner once routed, over the limit, where the tree
+  stage's estimate read under 0.2 ns. The ECO stage's patch rounds
+  therefore take every clock-path pin over 0.27 ns at the slow corner and
+  size its driver up, with a ``buf_8`` of its own between a gate and its
+  resized root (ECO stage, below).
 * The gatherer's gate tap tree is built after the gates are placed, with
   each group buffer at the centroid of its eight gates.
 * Each gate's root buffer is a ``buf_8`` beside the gate, and the pair is
@@ -762,9 +767,10 @@ corner. Three steps keep the tree inside these limits:
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 
-In flow run 036 the worst clock-path pin read 0.326 ns at the slow corner,
-three pins over the limit (0.225 ns in run 035, 0.213 ns in run 028, 0.238 ns in runs 025 and 027, 0.226 ns in runs 022 to 024, 0.208 ns in run
-020), at the input of a gatherer gate's tree buffer.
+In flow run 038 the worst clock-path pin read 0.238 ns at the slow corner,
+at the input of a gatherer gate's tree buffer (0.326 ns and three pins over
+the limit in run 036, 0.225 ns in run 035, 0.213 ns in run 028, 0.238 ns in
+runs 025 and 027, 0.226 ns in runs 022 to 024, 0.208 ns in run 020).
 
 Floorplan
 ---------
@@ -863,7 +869,9 @@ against -0.616 ns extracted, and the fitted one -0.566 ns
 Where global routing is 90% full or more, the extraction reads 10 to 25%
 more capacitance per micron than the fit, mostly coupling, so paths there
 still come out worse than estimated (flow run 036: the gatherer's read,
-+0.003 ns estimated against -0.653 ns extracted).
++0.003 ns estimated against -0.653 ns extracted; flow run 038: +0.154 ns
+against -0.529 ns on the same netlist, with up to 40% more capacitance on
+the read's Metal4 and Metal5 nets).
 
 Routing only the changed nets and keeping the rest converged too slowly
 with 813 changed nets (about 2,400 violations after seven passes), so the

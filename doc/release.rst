@@ -13,28 +13,46 @@ with ``make signoff``.
      - flow inputs of
      - release run
      - verdict
-   * - 1.1, not made
-     - none
-     - ``1e79f81``
-     - flow run 036
-     - SIGNOFF FAIL (slack)
+   * - 1.1
+     - the commit that adds run 038's record
+     - ``99a1692``
+     - flow run 038
+     - SIGNOFF OPEN, mutant check open
    * - 1.0
      - ``b2dcdae``
      - ``6f748c4``
      - flow run 035
      - SIGNOFF OPEN, mutant check open
 
-Release 1.1, not made
----------------------
+Flow run 036, the first release run for 1.1, built ``1e79f81`` and ended in
+SIGNOFF FAIL (slack, -0.063 ns); no release was made from it.
 
-Release 1.1 was to fix release 1.0's routed worst paths at their causes,
-make the global-route stage predict the routed design, meet the kit's cell
-Liberty 0.1.4, and bring a complete abstract. Its release run, flow run
-036, built ``1e79f81`` with ``make signoff`` from a clean clone beside the
-locked limits and testbench and ended in SIGNOFF FAIL (slack), with setup missed
-at one endpoint by 0.063 ns and the project's clock-path transition check
-failing at three pins. The release is therefore not made, and release 1.0
-stays the hand-off. The changes below are on the main branch.
+Release 1.1
+-----------
+
+Release 1.1 fixes release 1.0's routed worst paths at their causes, closes
+setup at sign-off without useful skew, meets the kit's cell Liberty 0.1.4
+at every corner, and brings a complete abstract. Its release run, flow run
+038, built ``55f4773`` with ``make signoff`` from a clean clone with an
+empty build folder, beside the locked limits and testbench. During its
+ECO stage, run 037 stopped on the same ECO scripts at the end of the shift
+step, on ``reset_path``, which OpenROAD does not have; run 038 was stopped
+in the ECO stage's first round, ``99a1692`` replaces that one line with
+``unset_path_exceptions`` (its other changes are design-plan and run-table
+text), it was pulled into the clone, and ``make
+signoff`` was started again. The
+stages up to detailed routing found their inputs unchanged; the ECO stage
+and all after it ran on ``99a1692``. The commit that adds run 038's record records the
+release, and the commits after ``99a1692`` change documents and run records
+only. Release 1.1 is rebuilt with ``git checkout`` of that commit and ``make
+signoff`` in a clean clone placed beside the locked limits and testbench.
+
+The block is **not signed off**. Sign-off ended in SIGNOFF OPEN with 28
+checks passed, the lock among them, and the mutant check open as a fault of
+the command, as in release 1.0; frozen, rebuilt, levels, faults and record
+do not apply to this run (the record wrote ``runs/signoff.csv``). ``make
+signoff`` ran every one of the project's own checks and the views after it,
+and all of them passed; each own check failed on its spoiled input.
 
 .. list-table:: Changes for release 1.1 and the reports that gave their reasons
    :header-rows: 1
@@ -42,7 +60,7 @@ stays the hand-off. The changes below are on the main branch.
    * - change
      - commits
      - reason
-     - result in flow run 036
+     - result in flow run 038
    * - gatherer group sums start at the rounding constant, so the history
        write has no rounding adder; done index on ``rep_advance``; skid
        entry loaded while empty
@@ -50,34 +68,57 @@ stays the hand-off. The changes below are on the main branch.
      - run 035, routed before the ECO stage: ``sum_i_3[2]`` to
        ``hist_wdata[47]`` -0.599 ns; done index -0.100 ns and skid entry
        +0.032 ns after the ECO stage's full round
-     - gatherer write +3.408 ns and entry +0.439 ns routed; 345 fewer logic
-       cells
+     - gatherer write +3.547 ns and entry +0.485 ns routed before the ECO
+       stage; 345 fewer logic cells
    * - lane table's ROM read registered inside the table, in place of the
        last address stage; one ROM module for both tables
      - ``ea8424b``, ``ce486da``
      - run 035's sign-off worst path, ``angle_pipe[0][11]`` to
        ``cos_antenna1[9]``, +0.107 ns, and -0.097 ns under Liberty 0.1.4
-     - lane table +2.466 ns routed
-   * - global-route estimate with layer values fitted to the extraction,
-       the LEF's via resistances and the corners' capacitance scale
-     - ``ae58d61``, ``7ef27ee``
-     - ``scripts/estimate_compare.tcl`` on run 035: +0.039 ns estimated
-       against -0.616 ns extracted on the same netlist
-     - 0.1 to 0.4 ns pessimistic on most groups; 0.656 ns optimistic on the
-       gatherer's read, in the most crowded tiles
+     - lane table +2.557 ns routed before the ECO stage
    * - the gatherer's 96 clock gates on a grid once the tree is built
      - ``0da675e``
      - ``scripts/lane_study.sh`` on run 035: the gates, roots and pads were
        stacked over the conjugate rows, whose window went from 0.66 to 0.93
        density at the tree stage
-     - conjugate rows +0.882 ns routed (-0.616 ns in run 035); three
-       gatherer clock buffers exceed the 0.3 ns clock-path transition
+     - conjugate rows +0.860 ns routed before the ECO stage (-0.616 ns in
+       run 035)
+   * - global-route estimate with layer values fitted to the extraction,
+       the LEF's via resistances and the corners' capacitance scale
+     - ``ae58d61``, ``7ef27ee``
+     - ``scripts/estimate_compare.tcl`` on run 035: +0.039 ns estimated
+       against -0.616 ns extracted on the same netlist
+     - groups in the same order as extracted; the read 0.683 ns optimistic
+       in the most crowded tiles
+   * - data transition limit of 1.2 ns before repair at global route and
+       in the ECO stage's full round
+     - ``d2b77b0``
+     - run 036: the gatherer's read, of single-drive ``nand4``, ``nand3``,
+       ``a221oi``, ``a22oi`` and ``o21ai`` cells, -0.653 ns routed, a
+       ``nand4_1`` at 2.2 ns of transition
+     - read +0.021 ns at global route, -0.529 ns routed, +0.266 ns after
+       the ECO stage's full round
+   * - the ECO stage's shift step repairs hold only at chain links, scan
+       ports and resets
+     - ``d2b77b0``, ``99a1692``
+     - run 036: its 1.06 ns delay cell on the read into ``acc_q_2[8]`` took
+       setup from +0.058 to -0.063 ns
+     - 14 cells, all on chain links; setup unchanged at +0.230 ns
+   * - patch rounds run to the +0.1 ns setup target; useful skew not bounded
+       by hold; clock-path drivers over 0.27 ns one size up, a resized
+       gate root behind a ``buf_8`` of its own
+     - ``d2b77b0``, ``8b72b49``, ``55f4773``
+     - run 036: three gatherer tree inputs at 0.311 to 0.326 ns; run 037:
+       a resized root put its gate's output at 0.302 ns
+     - no useful-skew buffer; worst clock-path pin 0.238 ns at the slow
+       corner
    * - abstract obstruction over the whole outline with the pins cut out,
        ``SYMMETRY X Y``, and a check that fails on release 1.0's abstract
      - ``41bcbc8``
      - release 1.0's abstract: 7.5 um unblocked at the east edge, pins under
        the obstruction, no ``SYMMETRY``
-     - ``make views-check`` passes on run 036's abstract: six layers, 215 pins, no fault
+     - ``make views-check`` passes on run 038's abstract: six layers, 215
+       pins, no fault
    * - release review of the RTL changes, rows T1 to T11
      - ``d206460``
      - the lane's pipeline and the gatherer's write path changed
@@ -88,24 +129,27 @@ stays the hand-off. The changes below are on the main branch.
      - the lock now holds the testbench
      - sign-off ``lock`` passes
 
-.. list-table:: Release 1.0 against flow run 036
+.. list-table:: Release 1.0 against release 1.1
    :header-rows: 1
 
    * - figure
      - release 1.0 (run 035)
-     - run 036
+     - release 1.1 (run 038)
    * - verdict
      - SIGNOFF OPEN, mutant check open
-     - SIGNOFF FAIL (slack)
+     - SIGNOFF OPEN, mutant check open
    * - setup, slow corner
      - +0.107 ns
-     - -0.063 ns at one endpoint (gatherer read)
+     - +0.230 ns (gatherer read, ``acc_q_2[17]``)
    * - routed, before the ECO stage
      - -0.616 ns (lane conjugate rows)
-     - -0.653 ns (gatherer read)
+     - -0.529 ns (gatherer read)
+   * - global route after repair, and its miss of the routed figure
+     - -0.066 ns, 0.55 ns
+     - +0.020 ns after the route stage's sizing, 0.549 ns
    * - clock buffers added for useful skew
      - 39 on 22 registers
-     - 27 on 4 registers
+     - none
    * - hold, fast corner
      - +0.051 ns
      - +0.050 ns
@@ -113,15 +157,72 @@ stays the hand-off. The changes below are on the main branch.
      - 63,966
      - 63,575
    * - power on the workload
-     - 75.12 mW (clock network 33.8 mW)
-     - 76.26 mW (clock network 34.91 mW)
-   * - kit cell Liberty 0.1.4, setup
-     - -0.151 ns at 17 endpoints
-     - -0.128 ns at one endpoint (the gatherer read path above)
+     - 75.12 mW (clock network 33.84 mW)
+     - 76.18 mW (clock network 34.80 mW)
+   * - kit cell Liberty 0.1.4
+     - setup -0.151 ns at 17 endpoints
+     - met: setup +0.156 ns slow, hold +0.011 ns fast
    * - clock-path transition, slow corner
      - 0.225 ns
-     - 0.326 ns, three pins over 0.3 ns
+     - 0.238 ns
 
+Power on the workload is 1.06 mW above release 1.0's, 0.96 mW of it in
+the clock network. The tree stage places 217 balancing pads (157 in run
+035) and 796 hold cells (411), as in run 036; a tree trial on run 036's
+placement without the gate grid placed 227 pads, so the pads follow this
+netlist's placement. Run 036, with the same tree, read 76.26 mW.
+
+Hand-off checks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` on run 038 found all 213 ports of the abstract on their
+edges, and the abstract's obstruction over the whole outline on six layers
+with the 215 pins cut out and ``SYMMETRY X Y``, with no fault. It timed the
+hand-off set alone (netlist, corner SPEF, hand-off SDC and the cell and SRAM
+Liberty) in a fresh OpenSTA session against the final stage's timing of the
+same database: all 48 figures of both modes at the slow and fast corners
+agree to the picosecond (functional slow setup +0.230 ns, fast hold
++0.050 ns). ``make views-model-check`` found every port in the slow,
+typical and fast models, and no model arc out of tolerance: the largest
+differences against the routed block at the slow corner are 39 ps on the
+``clk`` ports and 61 ps on the register port. Without the block's 5%
+derates in the models, the derated block differs from them by 0.21 to
+0.24 ns on the ``clk`` ports at the slow corner (integration notes, What
+the models leave out).
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each is described with its reason in the sign-off status document
+(Mammoth-NPRACH sign-off status, Open items).
+
+.. list-table:: Open items of release 1.1
+   :header-rows: 1
+
+   * - item
+     - figure (flow run 038)
+     - reason
+   * - mutant check
+     - 25 of 30 caught against a bar of 26, 19 of 20 in control logic
+     - a fault of the command, which stops every equivalence proof at 20 s
+       of processor time; the five survivors change nothing at the ports
+       and ``make mutant-proofs`` proves two of them equivalent
+   * - routed design before the ECO stage
+     - -0.529 ns on the gatherer's read (target: met, or missed by under
+       0.1 ns)
+     - the read's OR tree runs on Metal4 and Metal5 through the corridor's
+       most crowded tiles, where the routed nets carry 10 to 40% more
+       capacitance than the global-route estimate; the ECO stage's full
+       round meets it (+0.266 ns)
+   * - global-route estimate
+     - 0.549 ns from the routed figure (target 0.15 ns)
+     - coupling in crowded tiles, which the estimate does not model
+   * - review cases T3, T6 and T8
+     - reached by no test of the locked bench
+     - the bench is locked; they wait for a bench that reaches them
+   * - hold margin
+     - +0.050 ns at the fast corner
+     - the ECO stage repairs hold to 0.05 ns and no more
 
 Release 1.0
 -----------

@@ -7,39 +7,40 @@ derotate-and-correlate lane and six SRAM macros. It is judged by the
 installed ``signoff`` command, and only its verdict SIGNOFF PASS is a
 sign-off.
 
-The design is **not signed off**, and release 1.0 (commit ``b2dcdae``, flow
-run 035) is still the current release. Flow run 036, the release run for
-release 1.1, built the RTL and flow of ``1e79f81`` with ``make signoff``
-from a clean checkout beside the locked limits and testbench and an empty
-build folder, through GDS and the whole sign-off run, and ended in
-SIGNOFF FAIL: 27 checks passed, the lock among them, the slack check failed, and the mutant check is open. One endpoint misses setup at the slow corner, by
-0.063 ns (``u_gather.select_q_low_1[62]`` to ``acc_q_2[8]``, the gatherer's
-read), and the project's own clock-path transition check finds three
-gatherer clock buffers over its 0.3 ns limit (0.311 to 0.326 ns at the slow
-corner). The transition misses follow from the grid on which the clock
-tree stage now sets the gatherer's clock gates, and the setup miss from the
-gatherer's read in the crowded middle of the corridor (Open items below).
-Release 1.1 is therefore not made. The mutant check stays open as before, a fault of the
-command.
+The design is **not signed off**. Release 1.1 (commit
+recorded by the commit that adds run 038's record, flow inputs of ``99a1692``) is the current release. Its
+release run, flow run 038, built ``55f4773`` with ``make signoff`` from a
+clean clone beside the locked limits and testbench and an empty build
+folder. It was stopped in the ECO stage once run 037 had shown that the
+shift step ends on ``reset_path``, which OpenROAD does not have, and after
+``99a1692`` (that one line of the flow, with design-plan text) was pulled
+in, ``make signoff`` ran the ECO
+stage and everything after it again. It ended in
+SIGNOFF OPEN: 28 checks passed, the lock among them, and the mutant check
+is open as a fault of the command, as in release 1.0; frozen, rebuilt,
+levels, faults and record do not apply to this run.
 
-Hold (+0.050 ns at the fast corner) and removal in both modes at every
-corner, clock-pin slew and port skew, size (63,575 logic cells against the
-ceiling of 64,000), DRC on the kit's decks, LVS, IR drop, power, antennas,
+Setup meets by 0.230 ns at the slow corner with no clock buffer for useful
+skew, hold by 0.050 ns at the fast corner in both modes, and the kit's cell
+Liberty 0.1.4 meets at every corner in both modes (``make kit-liberty``).
+Size (63,575 logic cells against the ceiling of 64,000), DRC on the
+kit's decks, LVS, IR drop, power, antennas, clock-pin slew and port skew,
 slew and capacitance, gate simulation, coverage, equivalence, crossings,
 placement, macros, grid, routing, the goals and the constraint checks all
-pass. Of the project's own checks, all but the clock-path transition check
-pass (see Own checks below).
+pass. Every one of the project's own checks passes (see Own checks below).
+The routed design before the ECO stage still misses setup by 0.529 ns on
+the gatherer's read, which the global-route estimate does not foresee
+(Open items below).
 
 Source of the figures
 ---------------------
 
 The RTL was frozen at ``83f9270`` and has changed since only for reports
 (design plan, RTL freeze). Unless a row says otherwise, every figure below
-comes from flow run 036, whose record is in ``runs/``. That run was ``make
-signoff NUM_CORES=8 SIGNOFF_CORES=8`` in a clean clone of ``1e79f81`` with
-an empty build folder, with extracted parasitics and propagated clocks. The
-pending row of ``727ed9a`` was pulled into the clone before sign-off, and
-the commits after ``1e79f81`` change no input of the flow stages.
+comes from flow run 038, whose record is in ``runs/``. That run was ``make
+signoff NUM_CORES=8 SIGNOFF_CORES=8`` as above, with extracted parasitics
+and propagated clocks. The commits after ``99a1692`` change no input of the
+flow stages.
 
 Targets and results
 -------------------
@@ -54,15 +55,16 @@ Targets and results
    * - core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns setup
        uncertainty
      - 7.14 ns
-     - **missed** at 1 of 21,160 endpoints by 0.063 ns
-       (``u_gather.select_q_low_1[62]`` to ``acc_q_2[8]``), TNS -0.063 ns
-     - sign-off ``slack``, run 036
+     - met, worst +0.230 ns (``u_gather.select_q_high_1[23]`` to
+       ``acc_q_2[17]``, the gatherer's read), TNS 0, no clock buffer for
+       useful skew
+     - sign-off ``slack``, run 038
    * - hold at the fast corner, 50 ps uncertainty
      - met
-     - met, worst +0.050 ns in both modes (an SRAM data input of
-       ``gen_hist[2]``); removal +0.068 ns in shift (``cfg_rst_n`` to the
-       port reset synchronizer), +0.153 ns in functional mode
-     - sign-off ``slack``, run 036
+     - met, worst +0.050 ns in both modes (a chain link between gatherer
+       entries); removal +0.069 ns in shift (``cfg_rst_n`` to the port reset
+       synchronizer), +0.159 ns in functional mode
+     - sign-off ``slack``, run 038
    * - update time after a repetition's last beat
      - at most 25,000 cycles
      - 15,914 cycles
@@ -70,12 +72,12 @@ Targets and results
    * - size
      - 32,000 logic cells planned, ceiling 64,000
      - 63,575 logic cells by sign-off's count, buffers and ties aside
-     - sign-off ``size``, run 036
+     - sign-off ``size``, run 038
    * - outline, frozen at RTL freeze
      - 4:1, 53% starting utilization
      - die 3528.00 x 880.74 um (``die_area_um2`` 3,107,251, the locked
        goal), core 3512.64 x 865.62 um, 53.36% at the start
-     - sign-off ``goals``, ``flow/settings.tcl``, run 036
+     - sign-off ``goals``, ``flow/settings.tcl``, run 038
    * - pin edges
      - tone south, reports north, clocks, register port and scan west
      - held
@@ -84,66 +86,66 @@ Targets and results
      - Metal1 to TopMetal1, nothing on TopMetal2
      - signal routing Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1
      - sign-off ``routing``; no shape on TopMetal2 (``make topmetal2``), run
-       036
+       038
    * - static IR drop
      - 3% per rail, fed at the chip-grid crossings
-     - 0.07% on VDD (0.88 mV), 0.08% on VSS (0.91 mV)
-     - sign-off ``ir``, run 036
+     - 0.07% on VDD (0.88 mV), 0.08% on VSS (0.92 mV)
+     - sign-off ``ir``, run 038
    * - phase-generator loop slack, per lane
      - reported from the routed database, slow corner
-     - lane 0, the only lane, +3.025 ns (``freq_q[0]`` to ``phase_q[17]``)
-     - ``make phase-loop``, run 036
+     - lane 0, the only lane, +2.999 ns (``freq_q[0]`` to ``phase_q[17]``)
+     - ``make phase-loop``, run 038
    * - SRAM clocks ahead of their input registers
      - about 0.75 ns
      - 0.700 to 0.759 ns at the slow corner after the tree stage, 28 hold
        cells at the SRAM pin rows
-     - ``4_cts.clock.rpt``, run 036
+     - ``4_cts.clock.rpt``, run 038
    * - port skew
      - sign-off's limits
-     - ``clk`` 0.218 ns and ``cfg_clk`` 0.007 ns in functional mode at the
-       slow corner, 0.354 ns in shift
-     - sign-off ``clocks``, run 036
+     - ``clk`` 0.206 ns and ``cfg_clk`` 0.007 ns in functional mode at the
+       slow corner, 0.343 ns in shift
+     - sign-off ``clocks``, run 038
    * - clock-pin slew
      - 150 ps at the typical corner
-     - met, worst register clock pin 112.6 ps (a gatherer entry register)
-     - sign-off ``clocks``, run 036
+     - met, worst register clock pin 103.4 ps (a gatherer entry register)
+     - sign-off ``clocks``, run 038
    * - clock-path transition (the constraints' own limit)
      - 0.3 ns at every clock-path pin, every corner and mode
-     - **missed** at 3 of 18,432 pins at the slow corner in both modes,
-       worst 0.326 ns; 0.284 ns typical, 0.260 ns fast
-     - ``make clock-slew``, run 036
+     - met at all 18,384 pins, worst 0.238 ns at the slow corner in both
+       modes (a gatherer tree buffer input), 0.194 ns typical, 0.176 ns fast
+     - ``make clock-slew``, run 038
    * - slew and capacitance
      - Liberty limits and the constraints' clock-path limit
      - met at every corner in both modes
-     - sign-off ``electrical``, run 036
+     - sign-off ``electrical``, run 038
    * - antenna ratio
      - the kit's rules
      - met
-     - sign-off ``antenna``, run 036
+     - sign-off ``antenna``, run 038
    * - DRC and LVS
      - clean, no waiver
-     - DRC clean on the kit's decks (862 rules, 3,234 s; density not checked
-       by the command, SRAMs checked as black boxes); LVS clean (183,190
-       instances, 87,935 nets, 215 ports)
-     - sign-off ``drc``, ``lvs``, run 036
+     - DRC clean on the kit's decks (862 rules, 3,073 s; density not checked
+       by the command, SRAMs checked as black boxes); LVS clean (182,794
+       instances, 88,093 nets, 215 ports)
+     - sign-off ``drc``, ``lvs``, run 038
    * - power
      - reported
-     - 76.26 mW on the workload at the typical corner, 34.91 mW of it in the
-       clock network (75.12 and 33.84 mW in run 035)
-     - sign-off ``power``, run 036
+     - 76.18 mW on the workload at the typical corner, 34.80 mW of it in the
+       clock network (75.12 and 33.84 mW in run 035, release 1.0)
+     - sign-off ``power``, run 038
    * - testbench
      - every run passes
      - 12 of 12 runs
-     - sign-off ``bench``, run 036
+     - sign-off ``bench``, run 038
    * - coverage
      - 90% of lines and branches
      - 99.75% of lines (1,614 of 1,618), 98.93% of branches (829 of 838)
-     - sign-off ``coverage``, run 036
+     - sign-off ``coverage``, run 038
    * - mutants
      - 26 of 30, 14 of 20 in control logic
      - **missed**, 25 of 30, 19 of 20 in control logic; two survivors proved
-       equivalent by ``make mutant-proofs``
-     - sign-off ``mutants``, run 036
+       equivalent by ``make mutant-proofs`` (open, a fault of the command)
+     - sign-off ``mutants``, run 038
    * - hand-off views
      - GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC
      - all written; all 213 ports on their edges; the abstract's
@@ -151,7 +153,7 @@ Targets and results
        no fault; the hand-off set timed alone agrees with the final stage on
        all 48 figures of both modes at the slow and fast corners, to the
        picosecond
-     - ``make views views-check``, run 036
+     - ``make views views-check``, run 038
 
 Closed
 ------
@@ -171,9 +173,10 @@ to the correlation memory (run 033). The SRAM capture registers are held at
 their pins. The placement stage removes the buffers of global placement's
 timing mode before its own repair (run 032). The clock tree is the plan's
 trunk with a tap for each region and ``buf_8`` leaves, built to the
-constraints' clock-path transition limit at the slow corner (missed at three
-pins in run 036, see Open items), and every SRAM
-clock leads its input registers within the tree stage's window. Scan shift
+constraints' clock-path transition limit at the slow corner, which the
+ECO stage checks again on the routed design (worst 0.238 ns in run 038,
+three pins over in run 036), and every SRAM clock leads its input registers
+within the tree stage's window. Scan shift
 gets its own hold and removal repair after the tree.
 
 The worst paths of runs 028 and 035 are fixed at their causes. The
@@ -181,78 +184,80 @@ gatherer's read has four copies of its entry select (run 035). The lane's
 delta and hop sums are prefix adders from one module, ``nprach_prefix_add``
 (run 035). The gatherer's group sums start at the rounding constant, so the
 history write needs no rounding adder, and the lane table registers its ROM
-read inside the table (run 036: +3.408 and +2.466 ns routed before the ECO
+read inside the table (run 038: +3.547 and +2.557 ns routed before the ECO
 stage, from -0.599 and -0.055 ns in run 035). The global-route stage's
 estimate takes layer values fitted to the extraction and sign-off's
 capacitance scale, and the conjugate rows, with the gatherer's gates no
-longer stacked over them, meet by 0.882 ns routed (-0.616 ns in run 035).
+longer stacked over them, meet by 0.860 ns routed (-0.616 ns in run 035).
+The global route stage and the ECO stage's full round hold every data pin
+to a transition of 1.2 ns before their repair, which buffers the gatherer
+read's single-drive gates on long nets (run 038: +0.266 ns after the full
+round, from -0.529 ns routed).
 
 An ECO stage repairs the routed design on extracted parasitics that match
 sign-off's. It runs a full round, then patch rounds that delay failing
-registers' clocks, take registers off detoured clock leaves and repair hold,
-routing only the changed nets. It ends with a shift-mode hold and removal
-repair. The final stage repeats antenna repair until no net breaks the rule
+registers' clocks, take registers off detoured clock leaves, size up the
+drivers of clock-path pins near the limit and repair hold, routing only the
+changed nets, until setup reaches +0.1 ns. It ends with a shift-mode hold
+and removal repair at chain links, scan ports and resets. In run 038 no
+register needed useful skew. The final stage repeats antenna repair until no net breaks the rule
 and times the design on the same extraction, so its setup figure is
 sign-off's, and ``make views`` writes the hand-off views, whose checks time
 the hand-off set alone against the final stage.
 
+The flow and sign-off read the platform's copy of the cell Liberty
+(revision 0.1.3). The kit's own copy is 0.1.4, with changed tables for 80
+of its 84 cells. ``make kit-liberty`` times the final database with both.
+On run 038 it repeats the final stage's figures with 0.1.3, and with
+0.1.4 meets at every corner in both modes: setup +0.156 ns at the slow
+corner, hold +0.011 ns at the fast corner (release 1.0: -0.151 ns at 17
+endpoints).
+
 ``make signoff`` runs every stage, the whole sign-off run with its record,
 every one of the project's own checks and the views, and fails if any of
 them fails. Sign-off's OPEN verdict exits with 0, so the target passes while
-a pending item is still open, as in runs 027, 028 and 035. In run 036 it
-failed, on sign-off's slack check and on ``make clock-slew``. At a fixed
-thread count it rebuilds the same databases from clean checkouts (runs 021
-to 023, and run 027 up to detailed routing against run 025). The project's
+a pending item is still open, as in runs 027, 028, 035 and 038. In run
+036 it failed, on sign-off's slack check and on ``make clock-slew``. At a
+fixed thread count it rebuilds the same databases from clean checkouts
+(runs 021 to 023, run 027 up to detailed routing against run 025, and runs
+037 and 038 byte for byte up to detailed routing). The project's
 own checks are each seen to fail on a spoiled input.
 
 Open items
 ----------
 
-Setup at sign-off
-  One endpoint of the gatherer's read misses by 0.063 ns at the slow corner
-  (``select_q_low_1[62]`` to ``acc_q_2[8]``). The read was the worst path
-  of the routed design, -0.653 ns before the ECO stage (+0.310 ns in run
-  035). Its OR tree of ``nand4_1`` and ``nor4_1`` cells on nets of 100 to
-  500 um lies in the densest part of the corridor, which this netlist's
-  placement packs tighter than run 035's (``runs/036-congestion.png``
-  against ``runs/035-congestion.png``). The extraction reads 10 to 25% more
-  capacitance on its nets than the global-route estimate. The gate grid
-  stands beside the read, but a trial of the tree and global route stages
-  on run 036's placement without the grid read the read at -0.369 ns after
-  repair, against -0.250 ns with it, so the grid is not shown to be the
-  cause. Useful skew on four registers (27 clock buffers) took the design
-  to +0.058 ns in the ECO stage. Its shift step then repaired hold in shift
-  mode, where setup has 17.8 ns to spare, and put a 1.06 ns delay cell on
-  the functional read path into ``acc_q_2[8]``, whose hold the skew had
-  squeezed to +0.033 ns, so the final stage and sign-off read -0.063 ns.
-  The fixes at the cause are still to be made: the shift step repairing
-  hold only where shift mode differs from functional mode, useful skew
-  bounded by each register's hold margin, and a data slew limit on the
-  read's long OR-tree nets before global-route repair, since their
-  ``nand4`` and ``a221oi`` cells come in size 1 only (a trial at 1.2 ns took
-  the read's estimate from -0.250 to +0.021 ns for 153 buffers).
-
-Clock-path transition
-  The own check ``make clock-slew`` finds three pins over the constraints'
-  0.3 ns at the slow corner in functional mode, all inputs of gatherer
-  entry clock buffers (``clkbuf_3_4__f_...gen_bin[28].entry_clk/A``
-  0.326 ns, two of ``gen_bin[23]`` 0.311 ns). On the grid some gates stand
-  farther from their registers, and the wire from a gate's root to its
-  first buffers grew. Sign-off's own clock-pin slew at the typical corner
-  passes (worst 112.6 ps against 150 ps).
+Routed design before the ECO stage
+  The gatherer's read misses setup by 0.529 ns on the routed design before
+  the ECO stage (``select_q_low_1[22]`` to ``acc_q_2[1]``, two endpoints),
+  where the target is a miss of under 0.1 ns. Its OR tree is built of
+  ``nand4``, ``nand3``, ``a221oi``, ``a22oi`` and ``o21ai`` cells, which
+  the kit has in one drive only. The global route stage holds every data
+  pin to a transition of 1.2 ns before its repair and met the read on the
+  estimate (+0.021 ns, 151 buffers), but on the routed design its
+  single-drive ``nand2_1``, ``nand4_1`` and ``nor4_1`` stages drive 180 to
+  400 um of mostly Metal4 and Metal5 through the
+  corridor's most crowded tiles (``runs/038-congestion.png``, x 1,000 to
+  2,000 um) with 10 to 40% more capacitance than estimated. The ECO stage's
+  full round holds the same 1.2 ns on extracted parasitics (40 buffers and
+  53 larger cells) and meets the read by 0.266 ns, and no register needs
+  useful skew.
 
 Global-route estimate against the routed design
-  With the fitted layer values the global-route stage reads +0.003 ns after
-  the route stage's sizing, where the routed design reads -0.653 ns, so the
-  estimate misses by 0.656 ns (the target is 0.15 ns). Away from the
-  gatherer's read it is 0.1 to 0.4 ns pessimistic. The fit is an average
-  over the die, and where global routing is 90% full or more the
-  extraction reads 10 to 25% more capacitance per micron, mostly coupling.
+  After the route stage's sizing the global route reads +0.020 ns, where
+  the routed design reads -0.529 ns: a miss of 0.549 ns against the target
+  of 0.15 ns. On the same routed netlist the fitted estimate reads the read
+  at +0.154 ns (0.683 ns optimistic) and puts the closure groups in the
+  extraction's order; elsewhere it lies between 0.18 ns optimistic and
+  0.41 ns pessimistic. What limits it is coupling: the fit is an average
+  over the die, and on Metal4 and Metal5 through tiles at 90% of routing
+  usage or more the extraction reads up to 40% more capacitance per micron.
 
 Mutant check
   It stands at 25 of 30 (19 of 20 in control logic) on the RTL of
-  ``1e79f81``, with the same five survivors as since ``b9c40cd``, and it is
-  in ``signoff/pending`` as a fault of the command. All five survivors are
+  ``99a1692``, unchanged since ``1e79f81``, with the same five survivors
+  as since ``b9c40cd``, and it is in ``signoff/pending`` as a fault of the
+  command. Tried again on signoff 1.6d for release 1.1, alone and in run
+  038, it gave the same draw, verdicts and survivors. All five survivors are
   equivalent at the ports, as the design plan (Surviving mutants) explains,
   so no test can show them. Sign-off stops each proof at a fixed 20 s of
   processor time at any patience, though its help speaks of about a minute
@@ -268,21 +273,8 @@ Mutant check
   saturations ``sat12`` and ``sat19`` never act (design plan, Unreachable
   limits), so no test can show a change to them.
 
-Kit Liberty revision
-  The flow and sign-off read the platform's copy of the cell Liberty
-  (revision 0.1.3). The kit's own copy is 0.1.4, with changed tables for 80
-  of its 84 cells. ``make kit-liberty`` times the final database with both.
-  On run 036 it repeats the final stage's figures with 0.1.3, and with
-  0.1.4 reads -0.128 ns of setup at one endpoint at the slow corner in
-  functional mode, the same gatherer read path that misses at sign-off
-  (``select_q_low_1[62]`` to ``acc_q_2[8]``); release 1.0 read -0.151 ns at
-  17 endpoints. Every other corner and mode meets setup, and hold is met
-  everywhere (+0.016 ns fast).
-
-Useful skew and margins
-  The ECO stage delayed the clocks of four registers with 27 buffers, where
-  the target is none, and setup at sign-off is below the target of
-  +0.1 ns. Hold is held at the ECO stage's margin of 0.05 ns and no more
+Hold margin
+  Hold is held at the ECO stage's margin of 0.05 ns and no more
   (+0.050 ns at the fast corner).
 
 Review cases the bench cannot reach
@@ -317,34 +309,34 @@ must fail.
 
    * - target
      - measures
-     - run 036
+     - run 038
      - spoiled input and its result
    * - ``scan-sim``
      - shift through every chain of the final netlist
      - 256 bits through each of the eight chains (seven of 1,444 or 1,445
        flops and one of 91), none wrong
      - one scan enable of chain 2 tied low and one flop of chain 7 clocked
-       from ``clk``, so chains 2 and 7 are wrong (125 bits each on run 036)
+       from ``clk``, so chains 2 and 7 are wrong (125 bits each on run 038)
    * - ``four-state``
      - unknowns at the ports after the resets, in the RTL
      - none of 1,030 samples unknown
      - ``cfg_ack`` fed from a register without reset, which reads unknown
    * - ``phase-loop``
      - slack of each lane's phase-generator loop, slow corner
-     - lane 0 +3.025 ns
-     - a setup uncertainty of one ``clk`` period, -3.915 ns
+     - lane 0 +2.999 ns
+     - a setup uncertainty of one ``clk`` period, -3.941 ns
    * - ``clock-slew``
      - clock-path transition against the constraints' 0.3 ns, every corner
        in both modes
-     - **fails**: 3 of 18,432 pins over at the slow corner in both modes,
-       worst 0.326 ns (a gatherer gate's first tree buffer); 0.284 ns
-       typical, 0.260 ns fast
-     - a limit of 0.02 ns on ``clk``, 17,669 pins over at the slow corner
+     - none of 18,384 pins over, worst 0.238 ns at the slow corner in both
+       modes (a gatherer gate's tree buffer input); 0.194 ns typical,
+       0.176 ns fast
+     - a limit of 0.02 ns on ``clk``, 17,626 pins over at the slow corner
    * - ``clock-report``
      - insertion delay and skew of ``clk`` and ``cfg_clk`` at the slow and
        fast corners, to every register and SRAM clock pin
-     - ``clk`` 2.547 to 4.132 ns to registers and 1.861 to 2.106 ns to the
-       SRAMs at the slow corner, ``cfg_clk`` 0.429 to 0.442 ns (integration
+     - ``clk`` 2.545 to 3.301 ns to registers and 1.859 to 2.107 ns to the
+       SRAMs at the slow corner, ``cfg_clk`` 0.430 to 0.443 ns (integration
        notes, Clocks)
      - ``cfg_clk`` held at 0 at its port and the SRAM clock buffers cut, so
        ``cfg_clk`` reaches no pin and 91 register and 6 SRAM clock pins have
@@ -370,8 +362,8 @@ must fail.
        ``SYMMETRY X Y``; the hand-off set timed alone against the final
        stage; the timing models against the routed block
      - all 213 ports on their edges; all 48 hand-off figures agree to the
-       picosecond; no model arc out of tolerance (within 38 ps on ``clk`` and
-       63 ps on ``cfg_clk`` at the slow corner); the abstract passes with 0
+       picosecond; no model arc out of tolerance (within 39 ps on ``clk`` and
+       61 ps on ``cfg_clk`` at the slow corner); the abstract passes with 0
        faults on six layers (release 1.0's own abstract fails with 10)
      - ``report_valid`` moved to the west edge and ``cfg_ack`` dropped;
        release 1.0's obstruction and no ``SYMMETRY``; 0.5 ns more tone input

@@ -386,3 +386,23 @@ WNS, TNS and hold are sign-off's own.
      - 0
      - 1,966,472
      - group sums start at the rounding constant, table ROM read registered, fitted global-route estimate, gatherer clock gates on a grid, full abstract: run 035's worst paths meet routed (conjugate rows +0.882 ns), but the gatherer's read falls to -0.653 ns before the ECO stage and misses sign-off by 0.063 ns after the ECO stage's shift step put a 1.06 ns hold cell on it; own clock-path transition check fails at three gatherer clock buffers (0.326 ns); SIGNOFF FAIL (slack)
+   * - 037
+     - ``d2b77b0`` (ECO stage of ``8b72b49``), clean clone beside the locked limits and testbench, 8 threads
+     - ECO stage (stopped)
+     - +0.232
+     - 0
+     - +0.022
+     - 0
+     - not run
+     - not read
+     - WNS, TNS and hold from the ECO stage's last patch round, not from sign-off. Flow fixes at the causes of run 036's misses: a 1.2 ns data transition limit before repair at global route and in the ECO stage's full round, shift step kept off register D pins, clock-path drivers resized: the gatherer's read -0.529 ns routed before the ECO stage, +0.266 ns after the full round with no useful skew; a gate root resized to buf_16 put its clock gate's output at 0.302 ns (``55f4773``); stopped, and run 038 builds the same from an empty folder
+   * - 038
+     - ``55f4773`` (ECO stage and after from ``99a1692``), clean clone beside the locked limits and testbench, empty build folder, 8 threads
+     - sign-off, release 1.1
+     - +0.230
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,971,473
+     - release run of 1.1, the databases up to detailed routing equal to run 037's: the gatherer's read -0.529 ns routed before the ECO stage, +0.266 ns after its full round on the 1.2 ns transition limit, no useful skew; worst clock-path pin 0.238 ns; kit Liberty 0.1.4 met at every corner (+0.156 ns setup); SIGNOFF OPEN with 28 passed and only the mutant check open

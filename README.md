@@ -9,38 +9,43 @@ arrival, frequency and drift of all 48 candidates once per repetition. It is
 one flat block on IHP SG13G2 with a 140 MHz core clock, one
 derotate-and-correlate lane and six SRAM macros.
 
-<img src="runs/036-release.png" width="640" alt="Routed layout, flow run 036">
+<img src="runs/038-release.png" width="640" alt="Routed layout, flow run 038">
 
-The design is **not signed off**. The current release is 1.0, commit
-`b2dcdae` (flow run 035, SIGNOFF OPEN with only the mutant check open); it
-is rebuilt with `git checkout b2dcdae` and `make signoff` in a clean clone
-beside the locked limits. The main branch holds the changes for release 1.1.
-Their release run, flow run 036, built commit `1e79f81` with `make signoff`
-from a clean checkout and an empty build folder, beside the locked limits
-and testbench, and ended in SIGNOFF FAIL, with 27 checks passed, the lock
-among them, the slack check failed and the mutant check open. Setup misses
-at one endpoint by 0.063 ns and the own clock-path transition check fails
-at three pins, so release 1.1 is not made. Every figure below comes from run 036, and the
-commits since `1e79f81` change no input of the flow stages. The release
-notes (Mammoth-NPRACH release notes) list what changed and why.
+The design is **not signed off**. The current release is 1.1, recorded
+by the commit that adds run 038's record (flow inputs of `99a1692`, flow run 038, SIGNOFF OPEN with only
+the mutant check open). Its release run built `55f4773` with `make signoff`
+from a clean clone with an empty build folder, beside the locked limits and
+testbench. It was stopped in the ECO stage once run 037 had shown that the
+shift step ends on a command that OpenROAD does not have, and `99a1692`
+(whose only flow change is that line of the shift step; it also carries
+design-plan text) was pulled in and `make signoff` started
+again, which ran the ECO stage and all after it anew. A
+release is rebuilt with `git checkout` of its commit and `make signoff` in a
+clean clone beside the locked limits; release 1.0 is `b2dcdae` (flow run
+035). Every figure below comes from run 038, and the commits after
+`99a1692` change no input of the flow stages. The release notes
+(Mammoth-NPRACH release notes) list what each release holds and why it
+changed.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow corner | 7.14 ns period | **-0.063 ns at 1 of 21,160 endpoints, missed** | 036 |
-| hold, fast corner | met | +0.050 ns in both modes; removal +0.068 ns in shift | 036 |
-| update time | at most 25,000 cycles | 15,914 cycles | 036, bench `workload` |
-| size | 64,000 logic cells at most | 63,575 | 036 |
-| outline | 4:1, 53% starting utilization | 3528.00 x 880.74 um, 53.36% | 036 |
-| static IR drop | 3% per rail | 0.07% VDD, 0.08% VSS | 036 |
-| phase-generator loop slack per lane, routed, slow corner | reported | lane 0, the only lane: +3.025 ns | 036, `make phase-loop` |
-| clock-pin slew, typical corner | 150 ps | 112.6 ps | 036 |
-| clock-path transition, every corner | 0.3 ns | **0.326 ns at the slow corner, 3 of 18,432 pins over, missed** | 036, `make clock-slew` |
-| DRC, LVS, antennas | clean | clean | 036 |
-| coverage | 90% of lines and branches | 99.75% and 98.93% | 036 |
-| mutants | 26 of 30 | **25 of 30, open** | 036 |
-| hand-off set timed alone against the block | within 2% of the period or 5 ps | all 48 figures of both modes agree to the picosecond | 036, `make views-check` |
+| setup, slow corner | 7.14 ns period | +0.230 ns, TNS 0 | 038 |
+| hold, fast corner | met | +0.050 ns in both modes; removal +0.069 ns in shift, +0.159 ns functional | 038 |
+| update time | at most 25,000 cycles | 15,914 cycles | 038, bench `workload` |
+| size | 64,000 logic cells at most | 63,575 | 038 |
+| outline | 4:1, 53% starting utilization | 3528.00 x 880.74 um, 53.36% | 038 |
+| static IR drop | 3% per rail | 0.07% VDD (0.88 mV), 0.08% VSS (0.92 mV) | 038 |
+| phase-generator loop slack per lane, routed, slow corner | reported | lane 0, the only lane: +2.999 ns | 038, `make phase-loop` |
+| clock-pin slew, typical corner | 150 ps | 103.4 ps | 038 |
+| clock-path transition, every corner | 0.3 ns | met: worst 0.238 ns at the slow corner, 18,384 pins | 038, `make clock-slew` |
+| DRC, LVS, antennas | clean | clean | 038 |
+| power on the workload, typical corner | reported | 76.18 mW, 34.80 mW of it in the clock network (release 1.0: 75.12 and 33.84 mW) | 038 |
+| coverage | 90% of lines and branches | 99.75% and 98.93% | 038 |
+| mutants | 26 of 30 | **25 of 30, open** | 038 |
+| kit cell Liberty 0.1.4 (probe) | met at every corner | setup +0.156 ns slow, hold +0.011 ns fast, both modes | 038, `make kit-liberty` |
+| hand-off set timed alone against the block | within 2% of the period or 5 ps | all 48 figures of both modes agree to the picosecond; models within 39 ps on `clk` and 61 ps on `cfg_clk`; abstract with 0 faults on six layers | 038, `make views-check` |
 
 ## Closed and open
 
@@ -48,30 +53,30 @@ The specification, the review table, the bit-exact model, the RTL (frozen at
 `83f9270` and changed since only for reports, as the design plan's RTL
 freeze lists) and the testbench are closed. The flow from synthesis to GDS
 with its ECO stage and the hand-off views with their checks are complete.
-On run 036 every one of the project's own checks passes except the
-clock-path transition check, and each is seen to fail on a spoiled input.
+On run 038 every one of the project's own checks passes, and each is seen
+to fail on a spoiled input.
+
+Release 1.1 fixes release 1.0's routed worst paths at their causes: the
+gatherer's group rounding, the lane table and the lane's conjugate rows
+meet by 3.547, 2.557 and 0.860 ns on the routed design before the ECO stage
+(-0.599, -0.055 and -0.616 ns in run 035). The ECO stage adds no clock
+buffer for useful skew (39 in release 1.0), setup at sign-off is +0.230 ns
+(target +0.1 ns), and the kit's cell Liberty 0.1.4 meets at every corner.
 
 These items are open:
 
-- setup at sign-off: -0.063 ns at one endpoint of the gatherer's read,
-  which is the routed worst path (-0.653 ns before the ECO stage); useful
-  skew on four registers (27 clock buffers) met it, and a 1.06 ns hold
-  delay cell of the ECO stage's shift step on the read path lost it again
-- the own clock-path transition check: three gatherer clock buffers at
-  0.311 to 0.326 ns against 0.3 ns at the slow corner
-- the global-route estimate misses the routed worst path by 0.656 ns
-  (target 0.15 ns) in the crowded middle of the corridor
-- the kit's newer cell Liberty (0.1.4): setup -0.128 ns at the same single
-  endpoint at the slow corner, hold met (+0.016 ns)
-- the mutant check, a fault of the command, with two survivors proved
-  equivalent by `make mutant-proofs`
+- the routed design before the ECO stage misses setup by 0.529 ns on the
+  gatherer's read (target: met, or missed by under 0.1 ns); the ECO stage's
+  full round meets it on extracted parasitics (+0.266 ns)
+- the global-route estimate misses that figure by 0.549 ns (target
+  0.15 ns): the read's nets on Metal4 and Metal5 in the crowded middle of
+  the corridor carry 10 to 40% more capacitance once routed, from coupling
+  that the estimate does not model
+- the mutant check, a fault of the command (retried on signoff 1.6d in
+  this release: the same 25 of 30), with two survivors proved equivalent by
+  `make mutant-proofs`
 - three review cases that no test of the locked bench reaches
 - hold at the ECO stage's margin of 0.05 ns and no more
-
-Release 1.1's fixes of release 1.0's worst paths hold in run 036: the
-gatherer's group rounding, the lane table and the lane's conjugate rows
-meet by 3.408, 2.466 and 0.882 ns on the routed design before the ECO
-stage (-0.599, -0.055 and -0.616 ns in run 035).
 
 The sign-off status document (Mammoth-NPRACH sign-off status) gives every
 figure with its source, each open item with its figures and reason, and the
