@@ -5,7 +5,7 @@ Mammoth-NPRACH is the NPRACH preamble detector of the NB-IoT base-station
 baseband, hardened flat on IHP SG13G2 with a 140 MHz core clock and six SRAM
 macros. The baseband ASIC holds two instances, one per track sector. Every
 figure here names the flow run it comes from, flow run 038, the release
-run of release 1.1 (recorded by the commit that adds run 038's record). Port and register behaviour
+run of release 1.1 (commit ``ab81f16``). Port and register behaviour
 is in the interface document (Mammoth-NPRACH interface).
 
 Outline and orientation

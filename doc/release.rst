@@ -14,7 +14,7 @@ with ``make signoff``.
      - release run
      - verdict
    * - 1.1
-     - the commit that adds run 038's record
+     - ``ab81f16``
      - ``99a1692``
      - flow run 038
      - SIGNOFF OPEN, mutant check open
@@ -42,9 +42,9 @@ in the ECO stage's first round, ``99a1692`` replaces that one line with
 text), it was pulled into the clone, and ``make
 signoff`` was started again. The
 stages up to detailed routing found their inputs unchanged; the ECO stage
-and all after it ran on ``99a1692``. The commit that adds run 038's record records the
+and all after it ran on ``99a1692``. Commit ``ab81f16`` records the
 release, and the commits after ``99a1692`` change documents and run records
-only. Release 1.1 is rebuilt with ``git checkout`` of that commit and ``make
+only. Release 1.1 is rebuilt with ``git checkout ab81f16`` and ``make
 signoff`` in a clean clone placed beside the locked limits and testbench.
 
 The block is **not signed off**. Sign-off ended in SIGNOFF OPEN with 28

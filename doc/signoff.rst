@@ -8,7 +8,7 @@ installed ``signoff`` command, and only its verdict SIGNOFF PASS is a
 sign-off.
 
 The design is **not signed off**. Release 1.1 (commit
-recorded by the commit that adds run 038's record, flow inputs of ``99a1692``) is the current release. Its
+``ab81f16``, flow inputs of ``99a1692``) is the current release. Its
 release run, flow run 038, built ``55f4773`` with ``make signoff`` from a
 clean clone beside the locked limits and testbench and an empty build
 folder. It was stopped in the ECO stage once run 037 had shown that the

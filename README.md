@@ -11,8 +11,8 @@ derotate-and-correlate lane and six SRAM macros.
 
 <img src="runs/038-release.png" width="640" alt="Routed layout, flow run 038">
 
-The design is **not signed off**. The current release is 1.1, recorded
-by the commit that adds run 038's record (flow inputs of `99a1692`, flow run 038, SIGNOFF OPEN with only
+The design is **not signed off**. The current release is 1.1, commit
+`ab81f16` (flow inputs of `99a1692`, flow run 038, SIGNOFF OPEN with only
 the mutant check open). Its release run built `55f4773` with `make signoff`
 from a clean clone with an empty build folder, beside the locked limits and
 testbench. It was stopped in the ECO stage once run 037 had shown that the
