@@ -277,6 +277,15 @@ Hold margin
   Hold is held at the ECO stage's margin of 0.05 ns and no more
   (+0.050 ns at the fast corner).
 
+Setup repair in the ECO stage's full round
+  The full round's ``repair_timing -setup`` runs after ``repair_design``,
+  and the nets that ``repair_design`` changed carry no extracted
+  parasitics until the next extraction (OpenROAD's EST-0027, wire-load
+  models). In run 038 it found no violation after the 40 buffers for the
+  transition limit, so the round's result, +0.266 ns, rests on the
+  re-extraction after routing and not on a repair that saw the routed
+  parasitics.
+
 Review cases the bench cannot reach
   Three cases of the release 1.1 review (design review, T3, T6 and T8) are
   reached by no test of the locked bench: back-to-back candidate starts in
