@@ -322,7 +322,8 @@ Own checks and hand-off views
 
 Every own check ran on the final database in ``make signoff``, and again
 by hand into a separate folder while sign-off ran, with equal figures;
-``make checks-bad`` ran by hand on the same database.
+``make checks-bad`` ran by hand on the same database, and ``make
+views-check-bad`` on this run's views after ``make signoff``.
 
 .. list-table:: Own checks, run 038
    :header-rows: 1
