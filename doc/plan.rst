@@ -651,7 +651,122 @@ Clocks, resets and test
 
 Clock gates are instances of ``nprach_clock_gate`` (``sg13g2_slgcp_1`` with
 ``scan_en`` on its test enable): one for each gatherer accumulator entry, one
-for each lane, one for the transform, one for the estimator.
+for each lane, one for the transform, one for the estimator, and one for each
+register group of release 1.2's load-enable gating (below).
+
+Load-enable gating
+~~~~~~~~~~~~~~~~~~
+
+In release 1.1 about 3,700 registers ran on the free clock, and on the
+workload each cost about 5 uW in its own clock pin and about 2 uW more in the
+leaf buffers above it, although most of them load a few times per candidate
+or per update (Power, below). Release 1.2 therefore puts every large register
+group that loads under one condition behind a gate of its own:
+
+* A group of at least 16 registers that loads only under a condition gets a
+  gate whose enable is that condition, or a wider one. Its registers then
+  load on every edge of the gated clock, and the function is unchanged,
+  because an edge reaches them only when they would have loaded anyway.
+* A wider enable is used where the exact condition arrives late in the
+  cycle. The gate's latch must see its enable about 0.5 ns before the free
+  clock rises at the gate, which is itself 0.3 to 1 ns ahead of its
+  registers, so an enable comes from a register or a few gates behind one
+  (``report_ready`` never reaches a gate). The registers keep their own load
+  condition inside the gated clock where the enable is wider.
+* Data registers that load every cycle but are read only while a valid bit
+  beside them is set (transport stages, the peak detector's datapath) load
+  only while a valid bit is in flight. Their value between two valid beats
+  changes from a copy of stale input to the last valid value, and nothing
+  reads it.
+* Valid bits, request bits, state machines, counters, single-cycle pulses
+  (``rep_done``, ``occasion_start``, ``format_error``) and every register
+  that must return to an idle value in a cycle outside its group's enable
+  stay on the free clock. Registers with an asynchronous reset keep it, so a
+  reset acts whether the gate is open or not.
+* The registers that take an input port (the tone beat register and its
+  skid entry) stay on the free clock. Their load condition contains the
+  port's valid, which arrives 2.9 ns into the cycle and must not reach a
+  gate.
+* The registers that drive SRAM pins (the correlation port's address and
+  data, the gatherer's history write registers) stay on the free clock, and
+  the SRAM clock taps are taken only from nets above every gate. A macro
+  clocked below a gate would miss an isolated access, the cycle after its
+  inputs were loaded.
+* Every new enable is launched by a register beside its gate or a few gates
+  behind one, and must show 0.7 ns of setup slack at placement, because
+  routing has cost the gatherer's long paths up to 0.68 ns against the
+  estimate (flow run 038) and timing repair does not work on a gate's
+  enable.
+* In shift mode ``scan_en`` opens every gate through its test enable, so
+  each chain shifts as before. On the change from shift to functional mode
+  the latch takes its enable again in the low phase of the first functional
+  cycle.
+
+.. list-table:: Gated register groups of release 1.2 (approximate sizes)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - enable
+   * - ``nprach_seq``
+     - configuration snapshot and window (``snap_*``, ``win_offset``,
+       ``win_first_slot``)
+     - 150
+     - a repetition done while idle, or the update's start
+   * - ``nprach_seq``
+     - transform words (``xf_sums``, ``xf_freq``, ``xf_drift``)
+     - 240
+     - a correlation word returning for the transform
+   * - ``nprach_seq``
+     - lane word buffer (``sums`` of each lane)
+     - 192
+     - ``lane_done`` of the lane
+   * - ``nprach_seq``
+     - state write-back (``wb_cand``, ``wb_state``)
+     - 54
+     - a state word taken from the estimator
+   * - ``nprach_seq``
+     - hop generator (``gold_x1``, ``gold_x2``, ``hop_*``, ``offset_ring``)
+     - 110
+     - an occasion start, a repetition done, or the generator not waiting
+   * - ``nprach_gather``
+     - beat head data, first and second pipeline stages (entry selects,
+       operands, addresses), not the skid entry, the counters or the pulses
+     - 650
+     - a beat held in the head register or in stage 1 or 2
+   * - ``nprach_hist_mem`` x4
+     - read capture ``rdata``
+     - 64 each
+     - ``read_issued``
+   * - transport stages
+     - history read, correlation read and return data stages that drive no
+       SRAM pin
+     - 500
+     - the valid bit that travels with the data
+   * - ``nprach_regs``
+     - configuration, the two access stages' address, data and direction,
+       read data
+     - 210
+     - a request taken or a request in either access stage (the stages'
+       request bits stay free), each register keeping its own load condition
+   * - ``nprach_report``
+     - ring, output register
+     - 256
+     - a beat pushed (ring), a beat pushed or waiting (output register)
+   * - ``nprach_peak``
+     - datapath stages and peak entry
+     - 420
+     - the transform's output valid or a valid bit in any stage, the end of
+       a candidate
+
+Each unit with several new gates takes them on a gate tap of its region, as
+the gatherer's entry gates do, so that the trunk gains one attachment per
+region and not one per gate. A gate's balancing pads go between the gate and
+its root buffer, where they toggle only while the gate is open, and not ahead
+of its clock pin. The gate-enable paths of release 1.1 had 2.3 to 3.9 ns of
+slack at the slow corner (flow run 038), enough for the up to 1 ns that this
+takes from them.
 
 Each domain releases its own reset through ``nprach_reset_sync`` (asserted
 asynchronously, released after two edges, bypassed when ``scan_mode`` is 1).
