@@ -374,3 +374,119 @@ is left open until a test of a later release covers it.
        and off), ``descending``, ``occasions``, ``config``, ``extreme``,
        ``startup``, ``core_reset``, ``cfg_reset``, ``both_resets``
      - passes
+
+Release 1.2 gating review
+-------------------------
+
+The load-enable gating of release 1.2 (design plan, Load-enable gating) was
+reviewed before its RTL was written, by a reviewer who had no part in it and
+read only the requirements, the plan and the interface document. The cases
+were worked cycle by cycle through the plan. Six faults came out of it, and
+the plan's rules were changed for each before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 25 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - The gatherer's group with the enable "a beat held, taken or in the
+       pipeline". Built from registers, the enable is low in the cycle in
+       which the first beat after an idle gap is taken, so the beat
+       register keeps its old value and the beat is lost; symbol 0 then
+       holds 95 beats and the next burst repeats an entry, which sets
+       ``FORMAT_ERROR``. Built with ``tone_valid`` from the port, the
+       enable path has 2.5 to 3.2 ns left after the port's 2.9 ns input
+       delay, the latch's setup and the gate's lead, and repair does not
+       work on it.
+     - high
+     - The registers that take an input port (beat register, skid entry)
+       stay on the free clock, and the gatherer's enable is "a beat held
+       in the head register or in stage 1 or 2", from free-clock valid
+       bits.
+     - bench runs with gaps of 1 to 200 cycles before some beats
+       (``startup``, ``core_reset``, ``cfg_reset``, ``both_resets``) on the
+       1.2 RTL; no run spaces every beat by idle cycles
+     - open until the 1.2 RTL's bench runs
+   * - G2
+     - The register map with the enable "a register write, a request
+       taken". The access passes two register stages before it is decoded,
+       and in the cycle after a request is taken neither term is high, so
+       stage 2 keeps the previous access. A second write (``FREQ_INIT``
+       after ``THRESHOLD``) writes ``THRESHOLD`` again and acknowledges, and
+       a read returns the previous read's value.
+     - high
+     - The enable is "a request taken or a request in either access
+       stage", the stages' request bits stay on the free clock, and each
+       register keeps its own load condition inside the gated clock.
+     - bench runs ``registers``, ``cfg_reset``, ``core_reset``,
+       ``both_resets`` on the 1.2 RTL
+     - open until the 1.2 RTL's bench runs
+   * - G3
+     - SRAM clock below a gate. The SRAM tap walk climbs the tree above the
+       SRAM's nearest input register and does not stop at a gate, and with
+       the pads below a gate a net there can fall in the 0.70 to 0.85 ns
+       window. If the correlation port's registers were gated, the cycle
+       after a lone grant would pass no edge to the macro and the read
+       would never happen.
+     - high
+     - The registers that drive SRAM pins stay on the free clock, and the
+       SRAM taps are taken only from nets above every gate.
+     - the clock tree stage's SRAM tap report; bench ``workload`` on the
+       routed netlist (sign-off)
+     - open until release 1.2's flow run
+   * - G4
+     - New enables are new paths into gate latches, which lose the latch
+       setup and the gate's lead (0.8 to 1.5 ns against a D pin) and which
+       repair does not mend. The write decode, the worst path of flow runs
+       024 to 027 into D pins, would miss by about 0.5 to 1.3 ns as an
+       enable.
+     - medium
+     - Enables come from registers or a few gates behind them, the decode
+       stays in each register's own load condition, and every enable must
+       show 0.7 ns of setup slack at placement.
+     - the placement and tree stages' enable slack; sign-off timing
+     - open until release 1.2's flow run
+   * - G5
+     - Counters and pulses in a gated group. If the register behind
+       ``rep_done`` were gated with the framing, it would stay high after
+       the last history write until the next beat, and repetition r would
+       start a second update and give 192 report beats.
+     - medium
+     - Valid bits, request bits, state machines, counters, single-cycle
+       pulses and every register that must return to an idle value outside
+       its group's enable stay on the free clock.
+     - every bench run with an update; ``occasions``
+     - open until the 1.2 RTL's bench runs
+   * - G6
+     - The plan had no power, size or enable figures for release 1.2.
+     - low
+     - The plan's Power section gives the breakdown of release 1.1 and,
+       after the flow run, of release 1.2; the size table gives the gates
+       and enables.
+     - release 1.2's flow run
+     - open
+
+Cases that passed as planned: the snapshot, hop generator, lane word buffer,
+transform words and state write-back each load on their own registered
+condition, so an update that starts while they are gated loads them at the
+same edge as before. ``CELL_ID`` reaches the hop generator at an occasion
+start, which is a term of its enable. A core reset clears gated registers
+through their asynchronous reset whatever the gate holds, every enable comes
+from a register that the reset clears, so no gate passes an edge in the
+first cycle after it, and data registers without reset are read only under
+a valid bit that the reset clears. The register port's toggles and
+synchronizers stay on the free clock, so a register write is seen while
+every unit is gated. Under report back-pressure the ring's and the output
+register's enables come from ``rp_valid``, ``rp_ready`` and the count, and
+``report_ready`` stays in the output register's own load condition. In shift
+mode ``scan_en`` opens every gate, and on the change to functional mode the
+latch takes its enable in the low phase before the first functional edge
+with no short pulse. The pads below a gate add hold margin at its latch, and
+group means stay balanced within 0.05 ns, so paths between gated and free
+registers see the same skew as before.
