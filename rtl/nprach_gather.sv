@@ -138,6 +138,27 @@ module nprach_gather (
   logic [7:0]  group_base;
   logic        update_pending;
 
+  // Pipeline clock
+  // Opens while a beat sits in the head register or in stage 1 or 2, which
+  // covers every load of seen and of the stage 1 to 3 registers. Each keeps
+  // its own load condition, so its value is the same as on the free clock.
+  // The head register stays on the free clock, because an empty head must
+  // take a beat in the cycle tone_valid rises, and no port may reach an
+  // enable.
+  logic valid_1;
+  logic valid_2;
+  logic pipe_load;
+  logic pipe_clk;
+
+  assign pipe_load = head_valid | valid_1 | valid_2;
+
+  nprach_clock_gate u_pipe_gate (
+    .clk     (clk),
+    .enable  (pipe_load),
+    .scan_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
   // Beat checks
   logic [47:0] bin_mask;
   logic [95:0] entry_mask;
@@ -213,7 +234,7 @@ module nprach_gather (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       seen <= '0;
     end else if (consume) begin
@@ -289,7 +310,6 @@ module nprach_gather (
   end
 
   // Stage 1: accumulator read
-  logic        valid_1;
   op_t         op_1;
   logic        antenna_1;
   logic [5:0]  bin_1;
@@ -318,7 +338,7 @@ module nprach_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (consume) begin
       if (starts | (symbol == 3'd0)) begin
         op_1 <= OP_LOAD;
@@ -337,7 +357,7 @@ module nprach_gather (
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge pipe_clk) begin
     if (consume) begin
       select_i_low_1 <= entry_mask;
       select_i_high_1 <= entry_mask;
@@ -384,7 +404,6 @@ module nprach_gather (
   assign forward_1 = write_3 & (antenna_3 == antenna_1) & (bin_3 == bin_1);
 
   // Stage 2: add
-  logic        valid_2;
   op_t         op_2;
   logic        antenna_2;
   logic [5:0]  bin_2;
@@ -413,7 +432,7 @@ module nprach_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (valid_1) begin
       op_2 <= op_1;
       antenna_2 <= antenna_1;
@@ -466,7 +485,7 @@ module nprach_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (valid_2) begin
       op_3 <= op_2;
       antenna_3 <= antenna_2;

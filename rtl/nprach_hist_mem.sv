@@ -1,6 +1,7 @@
 // 256 x 64 single-port SRAM with its read capture register
 module nprach_hist_mem (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -34,12 +35,24 @@ module nprach_hist_mem (
 
   // Capture at the macro
   // A_DOUT settles late in the cycle after the read, so it goes straight into
-  // this register and nowhere else.
+  // this register and nowhere else. The capture clock runs only in the cycle
+  // after a read, which is exactly when the register loads, so it needs no
+  // enable mux of its own.
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
     read_issued <= en & ~we;
-    if (read_issued) begin
-      rdata <= sram_dout;
-    end
+  end
+
+  nprach_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= sram_dout;
   end
 
 endmodule

@@ -6,6 +6,7 @@
 module nprach_peak (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] threshold,
 
   input  logic        pk_in_valid,
@@ -37,6 +38,36 @@ module nprach_peak (
   logic [23:0] in_i;
   logic [23:0] in_q;
 
+  // Datapath and result clocks
+  // The datapath clock runs from a transform output to the power stage of
+  // the last beat. Its stages load on every edge, and a stage between beats
+  // takes a value that nothing reads. The result clock covers the running
+  // peak and the metric, whose registers keep their own load conditions.
+  logic        square_valid;
+  logic        power_valid;
+  logic        found;
+  logic        stage_load;
+  logic        stage_clk;
+  logic        result_load;
+  logic        result_clk;
+
+  assign stage_load = pk_in_valid | in_valid | square_valid;
+  assign result_load = power_valid | found;
+
+  nprach_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (stage_load),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  nprach_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (result_load),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -47,9 +78,9 @@ module nprach_peak (
     end
   end
 
-  // Pipeline data registers load every cycle. The valid bits qualify them,
-  // and the transform holds its outputs between streams.
-  always_ff @(posedge clk) begin
+  // The candidate, frequency and drift load with the last beat, under the
+  // datapath clock, because the result clock opens too late for them.
+  always_ff @(posedge stage_clk) begin
     in_bin <= pk_in_bin;
     in_i <= pk_in_i;
     in_q <= pk_in_q;
@@ -97,12 +128,11 @@ module nprach_peak (
   // not have to reach every cross term within the square's cycle.
   logic [BITS-1:0] in_magnitude [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     in_magnitude[0] <= pk_in_i[BITS-1:0] ^ {BITS{pk_in_i[23]}};
     in_magnitude[1] <= pk_in_q[BITS-1:0] ^ {BITS{pk_in_q[23]}};
   end
 
-  logic        square_valid;
   logic        square_last;
   logic [5:0]  square_bin;
   logic [23:0] square_i;
@@ -165,7 +195,7 @@ module nprach_peak (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       part[2*component] <= gen_level[LEVELS-1].level_out[0];
       part[2*component+1] <= gen_level[LEVELS-1].level_out[1];
     end
@@ -181,14 +211,13 @@ module nprach_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     square_bin <= in_bin;
     square_i <= in_i;
     square_q <= in_q;
   end
 
   // Power
-  logic        power_valid;
   logic        power_last;
   logic [5:0]  power_bin;
   logic [23:0] power_i;
@@ -223,7 +252,7 @@ module nprach_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     power_bin <= square_bin;
     power_i <= square_i;
     power_q <= square_q;
@@ -232,7 +261,6 @@ module nprach_peak (
 
   // Running peak
   logic        have_peak;
-  logic        found;
   logic        better;
   logic [WIDTH-1:0] peak_power;
 
@@ -251,7 +279,7 @@ module nprach_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (power_valid && better) begin
       peak_power <= power;
       pe_bin <= power_bin;
@@ -265,7 +293,7 @@ module nprach_peak (
 
   assign metric = (peak_power[WIDTH-1:40] != '0) ? 32'hFFFF_FFFF : peak_power[39:8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (found) begin
       pe_metric <= metric;
       pe_detect <= (metric >= threshold);

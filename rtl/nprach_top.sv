@@ -440,33 +440,39 @@ module nprach_top #(
       .STAGES (1),
       .RESET  (1'b1)
     ) u_pipe_ctl (
-      .clk   (clk),
-      .rst_n (pipe_rst_n),
-      .d     ({lane_read || hist_we[s], !lane_read && hist_we[s]}),
-      .q     ({mem_en, mem_we})
+      .clk     (clk),
+      .rst_n   (pipe_rst_n),
+      .scan_en (1'b0),
+      .valid   ('0),
+      .d       ({lane_read || hist_we[s], !lane_read && hist_we[s]}),
+      .q       ({mem_en, mem_we})
     );
 
     // Write data and mask are cleared except on this memory's own writes.
     // Otherwise synthesis merges the four equal copies into one register that
-    // drives all four macros across the die.
+    // drives all four macros across the die. This stage drives the macro's
+    // pins, so it stays on the free clock.
     nprach_pipe #(
       .WIDTH  (136),
       .STAGES (1)
     ) u_pipe_data (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     ({lane_read ? rd_addr[LANE] : hist_addr, hist_we[s] ? {hist_wdata, hist_wmask} : 128'd0}),
-      .q     ({mem_addr, mem_wdata, mem_wmask})
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (1'b0),
+      .valid   ('0),
+      .d       ({lane_read ? rd_addr[LANE] : hist_addr, hist_we[s] ? {hist_wdata, hist_wmask} : 128'd0}),
+      .q       ({mem_addr, mem_wdata, mem_wmask})
     );
 
     nprach_hist_mem u_hist (
-      .clk   (clk),
-      .en    (mem_en),
-      .we    (mem_we),
-      .addr  (mem_addr),
-      .wdata (mem_wdata),
-      .wmask (mem_wmask),
-      .rdata (hist_rdata[s])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (mem_en),
+      .we      (mem_we),
+      .addr    (mem_addr),
+      .wdata   (mem_wdata),
+      .wmask   (mem_wmask),
+      .rdata   (hist_rdata[s])
     );
 
     // Stall 1 keeps the gatherer off a set until its replay is over, so a
@@ -476,29 +482,60 @@ module nprach_top #(
 
   // Read data back to each lane, picked by the set it asked for
   for (genvar l = 0; l < LANES; l++) begin : gen_return
+    logic        return_rst_n;
     logic [1:0]  set_at_mem;
+    logic        read_at_mem;
     logic [63:0] picked;
+
+    (* keep_hierarchy *)
+    nprach_reset_sync #(
+      .STAGES (1)
+    ) u_reset (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (return_rst_n)
+    );
 
     nprach_pipe #(
       .WIDTH  (2),
       .STAGES (HIST_LATENCY - 1)
     ) u_pipe_set (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (rd_set[l]),
-      .q     (set_at_mem)
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (1'b0),
+      .valid   ('0),
+      .d       (rd_set[l]),
+      .q       (set_at_mem)
+    );
+
+    // Read valid beside the set, for the return stage's clock
+    nprach_pipe #(
+      .WIDTH  (1),
+      .STAGES (HIST_LATENCY - 1),
+      .RESET  (1'b1)
+    ) u_pipe_read (
+      .clk     (clk),
+      .rst_n   (return_rst_n),
+      .scan_en (1'b0),
+      .valid   ('0),
+      .d       (rd_en[l]),
+      .q       (read_at_mem)
     );
 
     assign picked = hist_rdata[set_at_mem];
 
     nprach_pipe #(
       .WIDTH  (64),
-      .STAGES (1)
+      .STAGES (1),
+      .GATED  (1'b1)
     ) u_pipe_data (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (picked),
-      .q     (rd_data[l])
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .valid   (read_at_mem),
+      .d       (picked),
+      .q       (rd_data[l])
     );
   end
 
@@ -509,46 +546,70 @@ module nprach_top #(
   logic [7:0]  corr_mem_addr;
   logic [47:0] corr_mem_wdata;
   logic [47:0] corr_mem_rdata;
+  logic        corr_mem_read;
 
   nprach_pipe #(
     .WIDTH  (2),
     .STAGES (1),
     .RESET  (1'b1)
   ) u_corr_pipe_ctl (
-    .clk   (clk),
-    .rst_n (corr_rst_n),
-    .d     ({corr_en, corr_we}),
-    .q     ({corr_mem_en, corr_mem_we})
+    .clk     (clk),
+    .rst_n   (corr_rst_n),
+    .scan_en (1'b0),
+    .valid   ('0),
+    .d       ({corr_en, corr_we}),
+    .q       ({corr_mem_en, corr_mem_we})
   );
 
+  // Address and write data drive the macro's pins and stay on the free clock
   nprach_pipe #(
     .WIDTH  (56),
     .STAGES (1)
   ) u_corr_pipe_data (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     ({corr_addr, corr_wdata}),
-    .q     ({corr_mem_addr, corr_mem_wdata})
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (1'b0),
+    .valid   ('0),
+    .d       ({corr_addr, corr_wdata}),
+    .q       ({corr_mem_addr, corr_mem_wdata})
   );
 
   nprach_corr_mem u_corr (
-    .clk   (clk),
-    .en    (corr_mem_en),
-    .we    (corr_mem_we),
-    .addr  (corr_mem_addr),
-    .wdata (corr_mem_wdata),
-    .wmask ({48{1'b1}}),
-    .rdata (corr_mem_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (corr_mem_en),
+    .we      (corr_mem_we),
+    .addr    (corr_mem_addr),
+    .wdata   (corr_mem_wdata),
+    .wmask   ({48{1'b1}}),
+    .rdata   (corr_mem_rdata)
+  );
+
+  // Read valid beside the capture register, for the return stage's clock
+  nprach_pipe #(
+    .WIDTH  (1),
+    .STAGES (2),
+    .RESET  (1'b1)
+  ) u_corr_pipe_read (
+    .clk     (clk),
+    .rst_n   (corr_rst_n),
+    .scan_en (1'b0),
+    .valid   ('0),
+    .d       (corr_mem_en && !corr_mem_we),
+    .q       (corr_mem_read)
   );
 
   nprach_pipe #(
     .WIDTH  (48),
-    .STAGES (1)
+    .STAGES (1),
+    .GATED  (1'b1)
   ) u_corr_pipe_return (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (corr_mem_rdata),
-    .q     (corr_rdata)
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .valid   (corr_mem_read),
+    .d       (corr_mem_rdata),
+    .q       (corr_rdata)
   );
 
   // Transform, peak detector, estimator and report FIFO
@@ -598,6 +659,7 @@ module nprach_top #(
   nprach_peak u_peak (
     .clk         (clk),
     .rst_n       (peak_rst_n),
+    .scan_en     (scan_en),
     .threshold   (snap_threshold),
     .pk_in_valid (pk_in_valid),
     .pk_in_bin   (pk_in_bin),
