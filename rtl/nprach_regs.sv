@@ -2,6 +2,7 @@
 module nprach_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -61,17 +62,35 @@ module nprach_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_req) begin
-      incoming_we <= reg_we;
-      incoming_addr <= reg_addr;
-      incoming_wdata <= reg_wdata;
-    end
-    if (incoming_req) begin
-      access_we <= incoming_we;
-      access_addr <= incoming_addr;
-      access_wdata <= incoming_wdata;
-    end
+  // The two stages are placed apart along the access path, so each has a
+  // gate of its own beside it.
+  logic incoming_clk;
+  logic access_clk;
+
+  nprach_clock_gate u_incoming_gate (
+    .clk     (clk),
+    .enable  (reg_req),
+    .scan_en (scan_en),
+    .gclk    (incoming_clk)
+  );
+
+  always_ff @(posedge incoming_clk) begin
+    incoming_we <= reg_we;
+    incoming_addr <= reg_addr;
+    incoming_wdata <= reg_wdata;
+  end
+
+  nprach_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (incoming_req),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_we <= incoming_we;
+    access_addr <= incoming_addr;
+    access_wdata <= incoming_wdata;
   end
 
   logic write;
@@ -79,7 +98,22 @@ module nprach_regs (
   assign write = access_req & access_we;
 
   // Configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The configuration and read data gates also open in reset. A simulator
+  // applies the asynchronous reset only on a clock edge or a falling rst_n,
+  // and rst_n may start low with neither.
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = write | ~rst_n;
+
+  nprach_clock_gate u_config_gate (
+    .clk     (clk),
+    .enable  (config_load),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_cell_id <= 9'd0;
       cfg_threshold <= 32'h0000_1000;
@@ -88,7 +122,7 @@ module nprach_regs (
       cfg_gap_shift <= 2'd0;
       cfg_freq_init <= 24'd0;
       cfg_drift_init <= 24'd0;
-    end else if (write) begin
+    end else begin
       case (access_addr)
         ADDR_CELL_ID: begin
           cfg_cell_id <= access_wdata[8:0];
@@ -178,12 +212,28 @@ module nprach_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
     end else begin
       reg_ack <= access_req;
-      if (access_req) begin
-        reg_rdata <= access_we ? 32'd0 : read_value;
-      end
+    end
+  end
+
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = access_req | ~rst_n;
+
+  nprach_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_load),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= access_we ? 32'd0 : read_value;
     end
   end
 

@@ -2,6 +2,7 @@
 module nprach_report (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rp_valid,
   output logic        rp_ready,
@@ -77,13 +78,44 @@ module nprach_report (
   assign load = (report_ready && beat_waiting) || load_idle;
   assign next_beat = (ring_count != 2'd0) ? ring[head] : rp_data;
 
-  always_ff @(posedge clk) begin
+  // Output register
+  // The gate opens on beat_waiting alone, so report_ready stays off its
+  // enable and acts only in load.
+  logic output_clk;
+
+  nprach_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (beat_waiting),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (load) begin
       report_data <= next_beat;
     end
-    if (push) begin
-      ring[tail] <= rp_data;
+  end
+
+  // Ring slots
+  for (genvar slot = 0; slot < 3; slot++) begin : gen_slot
+    logic        slot_load;
+    logic        slot_clk;
+    logic [63:0] beat;
+
+    assign slot_load = push && (tail == 2'(slot));
+
+    nprach_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (slot_load),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat <= rp_data;
     end
+
+    assign ring[slot] = beat;
   end
 
 endmodule

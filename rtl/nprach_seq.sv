@@ -11,6 +11,7 @@ module nprach_seq #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // gatherer events
   input  logic                    occasion_start,
@@ -155,25 +156,17 @@ module nprach_seq #(
   // repetition would overwrite the oldest slot of the waiting update's window.
   assign hop_begin = (hop_state == HOP_WAIT) && (hop_credit[1] || ((hop_credit == 2'd1) && !update_waiting));
 
+  // Hop control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hop_state   <= HOP_WAIT;
-      gold_x1     <= '0;
-      gold_x2     <= '0;
-      hop_count   <= '0;
-      hop_weight  <= '0;
-      hop_sum     <= '0;
-      hop_prev    <= '0;
-      hop_first   <= 1'b0;
-      hop_slot    <= '0;
-      hop_credit  <= '0;
-      offset_ring <= '0;
+      hop_state  <= HOP_WAIT;
+      hop_count  <= '0;
+      hop_first  <= 1'b0;
+      hop_slot   <= '0;
+      hop_credit <= '0;
     end else if (occasion_start) begin
       hop_state  <= HOP_ADVANCE;
-      gold_x1    <= 31'd1;
-      gold_x2    <= {22'd0, cfg_cell_id};
       hop_count  <= '0;
-      hop_prev   <= '0;
       hop_first  <= 1'b1;
       hop_slot   <= '0;
       hop_credit <= 2'd1;
@@ -182,8 +175,6 @@ module nprach_seq #(
 
       case (hop_state)
         HOP_ADVANCE: begin
-          gold_x1   <= gold_x1_next;
-          gold_x2   <= gold_x2_next;
           hop_count <= hop_count + 11'd1;
           if (hop_count == 11'(ADVANCE_STEPS - 1)) begin
             hop_state <= HOP_WAIT;
@@ -192,35 +183,90 @@ module nprach_seq #(
 
         HOP_WAIT: begin
           if (hop_begin) begin
-            hop_state  <= HOP_STEP;
-            hop_count  <= '0;
-            hop_weight <= 4'd1;
-            hop_sum    <= '0;
+            hop_state <= HOP_STEP;
+            hop_count <= '0;
           end
         end
 
         default: begin
-          // Step 0 passes over c(10t)
-          gold_x1   <= gold_x1_next;
-          gold_x2   <= gold_x2_next;
           hop_count <= hop_count + 11'd1;
-          if (hop_count != 11'd0) begin
-            hop_sum    <= hop_sum_next;
-            hop_weight <= hop_weight_next;
-          end
           if (hop_finish) begin
             hop_state <= HOP_WAIT;
-            hop_prev  <= hop_value;
             hop_first <= 1'b0;
             hop_slot  <= (hop_slot == 3'd4) ? 3'd0 : hop_slot + 3'd1;
-            for (int slot = 0; slot < 5; slot++) begin
-              if (hop_slot == 3'(slot)) begin
-                offset_ring[4*slot +: 4] <= hop_first ? 4'd0 : hop_value;
-              end
-            end
           end
         end
       endcase
+    end
+  end
+
+  // Gold sequence
+  // This gate and the hop gate also open in reset. A simulator applies the
+  // asynchronous reset only on a clock edge or a falling rst_n, and rst_n may
+  // start low with neither.
+  logic gold_load;
+  logic gold_clk;
+
+  assign gold_load = !rst_n || occasion_start || (hop_state != HOP_WAIT);
+
+  nprach_clock_gate u_gold_gate (
+    .clk     (clk),
+    .enable  (gold_load),
+    .scan_en (scan_en),
+    .gclk    (gold_clk)
+  );
+
+  always_ff @(posedge gold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gold_x1 <= '0;
+      gold_x2 <= '0;
+    end else if (occasion_start) begin
+      gold_x1 <= 31'd1;
+      gold_x2 <= {22'd0, cfg_cell_id};
+    end else begin
+      gold_x1 <= gold_x1_next;
+      gold_x2 <= gold_x2_next;
+    end
+  end
+
+  // Hop sum and offsets
+  logic hop_load;
+  logic hop_clk;
+
+  assign hop_load = !rst_n || occasion_start || hop_begin || (hop_state == HOP_STEP);
+
+  nprach_clock_gate u_hop_gate (
+    .clk     (clk),
+    .enable  (hop_load),
+    .scan_en (scan_en),
+    .gclk    (hop_clk)
+  );
+
+  always_ff @(posedge hop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_weight  <= '0;
+      hop_sum     <= '0;
+      hop_prev    <= '0;
+      offset_ring <= '0;
+    end else if (occasion_start) begin
+      hop_prev <= '0;
+    end else if (hop_begin) begin
+      hop_weight <= 4'd1;
+      hop_sum    <= '0;
+    end else begin
+      // Step 0 passes over c(10t)
+      if (hop_count != 11'd0) begin
+        hop_sum    <= hop_sum_next;
+        hop_weight <= hop_weight_next;
+      end
+      if (hop_finish) begin
+        hop_prev <= hop_value;
+        for (int slot = 0; slot < 5; slot++) begin
+          if (hop_slot == 3'(slot)) begin
+            offset_ring[4*slot +: 4] <= hop_first ? 4'd0 : hop_value;
+          end
+        end
+      end
     end
   end
 
@@ -294,7 +340,8 @@ module nprach_seq #(
 
   // Snapshot
   // The repetition's own fields are taken with rep_done, the registers when
-  // the update starts.
+  // the update starts. The repetition's 15 flops stay on the free clock, so
+  // the gatherer's rep_done reaches no gate.
   always_ff @(posedge clk) begin
     if ((update_state == UPDATE_IDLE) && rep_done) begin
       snap_rep_index <= rep_index;
@@ -307,15 +354,25 @@ module nprach_seq #(
         win_first_slot <= 3'd0;
       end
     end
-    if (update_begin) begin
-      snap_threshold   <= cfg_threshold;
-      snap_freq_shift  <= cfg_freq_shift;
-      snap_drift_shift <= cfg_drift_shift;
-      snap_gap_shift   <= cfg_gap_shift;
-      snap_freq_init   <= cfg_freq_init;
-      snap_drift_init  <= cfg_drift_init;
-      win_offset       <= offset_ring;
-    end
+  end
+
+  logic snapshot_clk;
+
+  nprach_clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .enable  (update_begin),
+    .scan_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snap_threshold   <= cfg_threshold;
+    snap_freq_shift  <= cfg_freq_shift;
+    snap_drift_shift <= cfg_drift_shift;
+    snap_gap_shift   <= cfg_gap_shift;
+    snap_freq_init   <= cfg_freq_init;
+    snap_drift_init  <= cfg_drift_init;
+    win_offset       <= offset_ring;
   end
 
   // Correlation memory port
@@ -417,15 +474,18 @@ module nprach_seq #(
   assign return_tag = read_tags[CORR_LATENCY-1];
 
   // Estimator write-back
+  logic wb_take;
+  logic wb_clk;
 
   assign wb_full = !st_ready;
+  assign wb_take = st_valid && st_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_ready    <= 1'b1;
       track_valid <= '0;
     end else begin
-      if (st_valid && st_ready) begin
+      if (wb_take) begin
         st_ready <= 1'b0;
       end else if (grant_wb) begin
         st_ready <= 1'b1;
@@ -438,11 +498,16 @@ module nprach_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (st_valid && st_ready) begin
-      wb_cand  <= st_cand;
-      wb_state <= {st_drift, st_freq};
-    end
+  nprach_clock_gate u_wb_gate (
+    .clk     (clk),
+    .enable  (wb_take),
+    .scan_en (scan_en),
+    .gclk    (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_cand  <= st_cand;
+    wb_state <= {st_drift, st_freq};
   end
 
   // Transform feed
@@ -481,18 +546,33 @@ module nprach_seq #(
     end
   end
 
-  // Words 0 to 4 come back in order
-  always_ff @(posedge clk) begin
-    if (return_tag.valid && return_tag.to_xform) begin
-      case (return_tag.index)
-        3'd0: {xf_drift, xf_freq} <= corr_rdata;
-        3'd1: xf_sums[47:0] <= corr_rdata;
-        3'd2: xf_sums[95:48] <= corr_rdata;
-        3'd3: xf_sums[143:96] <= corr_rdata;
-        default: xf_sums[191:144] <= corr_rdata;
-      endcase
+  // Words 0 to 4 come back in order, one clock gate each
+  logic [4:0][47:0] xf_words;
+
+  for (genvar k = 0; k < 5; k++) begin : gen_xf_word
+    logic        word_load;
+    logic        word_clk;
+    logic [47:0] word;
+
+    assign word_load = return_tag.valid && return_tag.to_xform
+                       && ((k == 4) ? (return_tag.index >= 3'd4) : (return_tag.index == 3'(k)));
+
+    nprach_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (word_load),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= corr_rdata;
     end
+
+    assign xf_words[k] = word;
   end
+
+  assign {xf_drift, xf_freq} = xf_words[0];
+  assign xf_sums             = xf_words[4:1];
 
   // Replay, one controller per lane
   // A lane gets its next candidate only once the five words of the previous
@@ -522,19 +602,21 @@ module nprach_seq #(
     logic         replay;
     logic         returned;
     logic         take_init;
+    logic         state_wanted;
     logic         start;
 
-    assign replay    = (update_state == UPDATE_REPLAY);
-    assign returned  = return_tag.valid && !return_tag.to_xform && (return_tag.index == 3'(l));
-    assign take_init = replay && more && !next_ready && !fetching && !track_valid[next_cand];
-    assign start     = replay && more && next_ready && !running && (words_left == 3'd0) && lane_idle[l];
+    assign replay       = (update_state == UPDATE_REPLAY);
+    assign returned     = return_tag.valid && !return_tag.to_xform && (return_tag.index == 3'(l));
+    assign state_wanted = replay && more && !next_ready && !fetching;
+    assign take_init    = state_wanted && !track_valid[next_cand];
+    assign start        = replay && more && next_ready && !running && (words_left == 3'd0) && lane_idle[l];
 
     assign lane_start[l] = start_pulse;
     assign lane_cand[l]  = cand;
     assign lane_freq[l]  = freq;
     assign lane_drift[l] = drift;
 
-    assign lane_read_request[l]  = replay && more && !next_ready && !fetching && track_valid[next_cand];
+    assign lane_read_request[l]  = state_wanted && track_valid[next_cand];
     assign lane_write_request[l] = (words_left != 3'd0);
     assign lane_read_addr[l]     = {2'b00, next_cand};
     assign lane_write_addr[l]    = word_addr;
@@ -598,21 +680,64 @@ module nprach_seq #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Next candidate's state
+    // The gate leaves out the valid-bit lookup behind take_init, to keep its
+    // enable shallow. While a state read waits for the port, the registers
+    // take the initial values, which nothing reads before the read returns.
+    logic next_load;
+    logic next_clk;
+
+    assign next_load = returned || state_wanted;
+
+    nprach_clock_gate u_next_gate (
+      .clk     (clk),
+      .enable  (next_load),
+      .scan_en (scan_en),
+      .gclk    (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
       if (returned) begin
         next_freq  <= corr_rdata[23:0];
         next_drift <= corr_rdata[47:24];
-      end else if (take_init) begin
+      end else begin
         next_freq  <= snap_freq_init;
         next_drift <= snap_drift_init;
       end
-      if (start) begin
-        cand  <= next_cand;
-        freq  <= next_freq;
-        drift <= next_drift;
-      end
+    end
+
+    // Candidate handed to the lane
+    logic start_clk;
+
+    nprach_clock_gate u_start_gate (
+      .clk     (clk),
+      .enable  (start),
+      .scan_en (scan_en),
+      .gclk    (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      cand  <= next_cand;
+      freq  <= next_freq;
+      drift <= next_drift;
+    end
+
+    // Word buffer
+    logic sums_clk;
+
+    nprach_clock_gate u_sums_gate (
+      .clk     (clk),
+      .enable  (lane_done[l]),
+      .scan_en (scan_en),
+      .gclk    (sums_clk)
+    );
+
+    always_ff @(posedge sums_clk) begin
+      sums <= lane_sums[l];
+    end
+
+    always_ff @(posedge clk) begin
       if (lane_done[l]) begin
-        sums      <= lane_sums[l];
         word_addr <= {2'b00, cand};
       end else if (grant_lane[l] && lane_write_request[l]) begin
         word_addr <= word_addr + 8'd48;

@@ -216,6 +216,7 @@ module nprach_top #(
   nprach_regs u_regs (
     .clk             (clk),
     .rst_n           (regs_rst_n),
+    .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
@@ -313,6 +314,7 @@ module nprach_top #(
   ) u_seq (
     .clk              (clk),
     .rst_n            (seq_rst_n),
+    .scan_en          (scan_en),
     .occasion_start   (occasion_start),
     .rep_done         (rep_done),
     .rep_index        (rep_index),
@@ -657,6 +659,7 @@ module nprach_top #(
   nprach_report u_report (
     .clk          (clk),
     .rst_n        (report_rst_n),
+    .scan_en      (scan_en),
     .rp_valid     (rp_valid),
     .rp_ready     (rp_ready),
     .rp_data      (rp_data),
