@@ -12,15 +12,17 @@ patch -s -p1 -d "$out/gate" < "$patch_file"
 
 # Miter of the two sequencers
 # Both copies start from all zeros, and every input, the reset included, is
-# free in every cycle. The asynchronous resets are sampled at the clock,
-# which is all that the outputs can show between edges.
+# free in every cycle. The sequencer has clock gates, so the clock becomes a
+# signal of the model (clk2fflogic), with the gate's latch from its own
+# model. Treating every flop as clocked on each step instead let a gate
+# that never opens pass as equivalent.
 yosys -q -l "$out/miter.log" -p "
-  read_slang rtl/nprach_seq.sv --top nprach_seq
+  read_slang rtl/nprach_seq.sv rtl/nprach_clock_gate.sv scripts/clock_gate_model.v --top nprach_seq
   rename nprach_seq gold
-  read_slang $out/gate/rtl/nprach_seq.sv --top nprach_seq
+  read_slang $out/gate/rtl/nprach_seq.sv rtl/nprach_clock_gate.sv scripts/clock_gate_model.v --top nprach_seq
   rename nprach_seq gate
   proc
-  async2sync
+  clk2fflogic
   miter -equiv -flatten gold gate miter
   hierarchy -top miter
   memory_map
