@@ -702,63 +702,89 @@ group that loads under one condition behind a gate of its own:
   the latch takes its enable again in the low phase of the first functional
   cycle.
 
-.. list-table:: Gated register groups of release 1.2 (approximate sizes)
+.. list-table:: Gates of release 1.2 (flops from the synthesized netlist)
    :header-rows: 1
 
    * - unit
+     - gates
      - registers
      - flops
      - enable
    * - ``nprach_seq``
-     - configuration snapshot and window (``snap_*``, ``win_offset``,
-       ``win_first_slot``)
-     - 150
-     - a repetition done while idle, or the update's start
+     - ``u_gold_gate``
+     - ``gold_x1``, ``gold_x2``
+     - 62
+     - reset, an occasion start, or the hop generator not waiting
    * - ``nprach_seq``
-     - transform words (``xf_sums``, ``xf_freq``, ``xf_drift``)
-     - 240
-     - a correlation word returning for the transform
+     - ``u_hop_gate``
+     - ``hop_weight``, ``hop_sum``, ``hop_prev``, ``offset_ring``
+     - 32
+     - reset, an occasion start, ``hop_begin``, or a hop step
    * - ``nprach_seq``
-     - lane word buffer (``sums`` of each lane)
-     - 192
-     - ``lane_done`` of the lane
+     - ``u_snapshot_gate``
+     - configuration snapshot and ``win_offset``
+     - 112
+     - ``update_begin``
    * - ``nprach_seq``
-     - state write-back (``wb_cand``, ``wb_state``)
+     - ``u_wb_gate``
+     - ``wb_cand``, ``wb_state``
      - 54
      - a state word taken from the estimator
    * - ``nprach_seq``
-     - hop generator (``gold_x1``, ``gold_x2``, ``hop_*``, ``offset_ring``)
-     - 110
-     - an occasion start, a repetition done, or the generator not waiting
-   * - ``nprach_gather``
-     - beat head data, first and second pipeline stages (entry selects,
-       operands, addresses), not the skid entry, the counters or the pulses
-     - 650
-     - a beat held in the head register or in stage 1 or 2
-   * - ``nprach_hist_mem`` x4
-     - read capture ``rdata``
-     - 64 each
-     - ``read_issued``
-   * - transport stages
-     - history read, correlation read and return data stages that drive no
-       SRAM pin
-     - 500
-     - the valid bit that travels with the data
+     - ``gen_xf_word[k].u_gate``, five
+     - one 48-bit transform word each
+     - 240
+     - word k returning for the transform
+   * - ``nprach_seq``, each lane
+     - ``u_sums_gate``, ``u_start_gate``, ``u_next_gate``
+     - lane word buffer, the candidate's start values, the next
+       candidate's values
+     - 294
+     - ``lane_done``, ``start``, a state word returned or fetched
    * - ``nprach_regs``
-     - configuration, the two access stages' address, data and direction,
-       read data
-     - 210
-     - a request taken or a request in either access stage (the stages'
-       request bits stay free), each register keeping its own load condition
+     - ``u_incoming_gate``, ``u_access_gate``, ``u_config_gate``,
+       ``u_read_gate``
+     - the two access stages, configuration, read data
+     - 231
+     - a request taken, a request in stage 1, a write (or reset), a
+       request in stage 2 (or reset)
    * - ``nprach_report``
-     - ring, output register
+     - ``gen_slot[k].u_gate``, three, and ``u_output_gate``
+     - one ring slot each, ``report_data``
      - 256
-     - a beat pushed (ring), a beat pushed or waiting (output register)
+     - a beat pushed into slot k, a beat waiting
+   * - ``nprach_gather``
+     - ``u_pipe_gate``
+     - stage 1 to 3 data (entry selects, operands, addresses, sums) and
+       ``seen``
+     - 677
+     - a beat in the head register or in stage 1 or 2
    * - ``nprach_peak``
-     - datapath stages and peak entry
-     - 420
-     - the transform's output valid or a valid bit in any stage, the end of
-       a candidate
+     - ``u_stage_gate``, ``u_result_gate``
+     - datapath stages and the candidate's values, peak entry and metric
+     - 583
+     - the transform's output valid or a valid bit in stage 1 or 2, a
+       valid power or a candidate found
+   * - ``nprach_hist_mem`` x4, ``nprach_corr_mem``
+     - ``u_capture_gate``
+     - read capture ``rdata``
+     - 304
+     - ``read_issued``
+   * - return stages
+     - ``gen_return[l]`` and correlation return ``u_stage_gate``
+     - read data on its way back
+     - 112
+     - the read's enable delayed to the data's stage
+
+The gates over registers with an asynchronous reset also open while the
+unit's reset is asserted. In silicon the reset acts without a clock, but a
+simulation that starts with the reset already low sees no falling edge, and
+the registers would take their reset values only at a clock edge. In all,
+30 gates take 2,957 registers off the free clock. Left free are the
+registers that take the tone bus (head and skid entry), those that drive
+SRAM pins (the history write stages, 4 x 136 flops, and the correlation
+port), the transform memory's capture inside the transform's own gate, and
+every valid bit, counter, state machine and pulse.
 
 Each unit with several new gates takes them on a gate tap of its region, as
 the gatherer's entry gates do, so that the trunk gains one attachment per
