@@ -687,16 +687,21 @@ Clock tree
 corridor's centre line on a trunk of ``sg13g2_buf_16`` stages 450 um apart,
 which costs about 0.42 ns/mm at the slow corner. Each region has a tap at
 the centroid of its units' clock pins, and every register that no clock gate
-serves hangs on the nearest tap. The single gates of the lane, estimator and
-transform come straight off the trunk. The gatherer's 96 entry gates share a
-tap of their own. Below the taps and gates the tree builder clusters the
-registers by eight at most, which is the Liberty fanout limit, with
-``sg13g2_buf_8`` for its tree and sink buffers. Left to itself it took
-``buf_16`` throughout: each of the gatherer's 96 entry clocks got 13 of them
-for its 38 registers, about 45,000 um2 in the gatherer, which left no room
-there for later repair (flow run 019 measures the effect). Buffers ahead
-of the early taps and gates then bring every group's mean arrival to within
-0.05 ns of the latest. ``cfg_clk`` gets its own small tree at the west
+serves hangs on the nearest tap. A gate that clocks a whole unit comes
+straight off the trunk. Such a gate is its unit's only gate and serves over
+150 registers, as the lane's, estimator's and transform's do (224 to 1,113
+registers). Every other gate hangs on a gate tap of its region, which takes
+the region's gates whatever their number, so the trunk gains one attachment
+a region and no trunk net drives more than six loads. Today these are the
+gatherer's 96 entry gates, and gates that units add on groups of registers
+join them in the same way. A gate belongs to the region whose unit names it
+matches, or else to the nearest tap. Below the taps and gates the tree
+builder clusters the registers by eight at most, which is the Liberty
+fanout limit, with ``sg13g2_buf_8`` for its tree and sink buffers. Left to
+itself it took ``buf_16`` throughout: each of the gatherer's 96 entry
+clocks got 13 of them for its 38 registers, about 45,000 um2 in the
+gatherer, which left no room there for later repair (flow run 019 measures
+the effect). ``cfg_clk`` gets its own small tree at the west
 edge. Its held request registers load only the port's pins and the untimed
 crossing to ``clk``, so global placement may pull some of them toward the
 port's core half in the middle of the die. In flow run 024 six of them went
@@ -706,11 +711,83 @@ register more than 200 um from the west edge is therefore moved back beside
 the others after global placement, and the floorplan check fails on one
 that is not.
 
+Each group of registers behind a tap or a gate is then brought to within
+0.05 ns of the latest group's mean arrival at the slow corner by a chain of
+pads. A tap takes its pads ahead of it, as ``buf_16``, because SRAM clocks
+hang on those nets with long wires (below). A gate takes its pads between
+its output and its root buffer, so that they toggle only while the gate is
+open. A gate tap first takes pads ahead of it for its latest gate, since
+those serve all of its gates, and each gate then gets the rest behind it.
+Pads behind a gate never carry an SRAM clock, so they are ``buf_8``, with
+half the area and power of a ``buf_16`` for the same step. In a chain of
+equal pads at the slow corner a ``buf_8`` takes 0.104 ns and a ``buf_16``
+0.108 ns. A ``buf_4`` takes 0.130 ns, too coarse a step for the 0.05 ns
+tolerance. The pads behind a gate stand in a line with the gate and its
+root.
+
+In flow run 038 every gate had its pads ahead of it. The 126 pads in front
+of the gatherer's entry gates toggled every cycle, though each gate is open
+about 0.1% of the time on the testbench's workload. With the pads behind
+the gates, a tree trial on that run's placement placed 222 pads, 141 of
+them behind gates, and the clock network took 3.2 mW less at the typical
+corner (table below).
+
+Each round of pads reads the group's own mean arrival. Flow run 038 read
+the arrival at the pin ahead of the pads instead, and its history tap
+ended 0.13 ns earlier than the latest group. In the trials it ends
+0.04 ns earlier, so paths from the history region into the lane lose that
+margin. The worst of them, from the return stage into the lane's
+derotation (``rot_partial[84]``), read -0.155 ns after repair at global
+route, where the worst path of run 038 read -0.026 ns.
+
+The tree builder can add dummy loads to even out the loads of its leaf
+buffers. It added 961 in flow run 038. In a tree trial without them no
+group's arrival spread grew by more than 0.022 ns at either corner, the
+tree stage added 12 fewer hold cells, and the clock network took a further
+4.3 mW less, so the tree is built without them.
+
+.. list-table:: Clock network on run 038's placement, tree stage, typical corner
+   :header-rows: 1
+
+   * - tree
+     - pads
+     - dummy loads
+     - pad power
+     - dummy load power
+     - clock network
+   * - flow run 038
+     - 217 ahead of taps and gates
+     - 961
+     - 5.14 mW
+     - 2.94 mW
+     - 35.69 mW
+   * - pads behind the gates
+     - 81 ahead, 141 behind, 6 at an SRAM
+     - 961
+     - 2.24 mW
+     - 2.94 mW
+     - 32.51 mW
+   * - and no dummy loads
+     - 81 ahead, 140 behind, 5 at an SRAM
+     - none
+     - 2.23 mW
+     - none
+     - 28.20 mW
+
+These figures set each gate's enable at its duty on the testbench's workload
+(lane 0.083, estimator 0.075, transform 0.874, each gatherer entry 0.001),
+with the placement's wire estimate and no other activity, so they compare
+trees and do not replace sign-off's figure.
+
 Each SRAM clock is then hung on the tree net that leads the mean arrival at
 the SRAM's input registers by 0.70 to 0.85 ns at the slow corner. The tap
 moves one net at a time along the chain above the register nearest the
 SRAM's clock pin. Where the window falls between two neighbouring nets, it
-stays on the one nearer 0.775 ns. Legalization then moves the SRAM buffers
+stays on the one nearer 0.775 ns. The transform SRAM's input registers
+are gated, and with their gate's pads behind it even the latest net above
+them led by 1.29 ns. Where that happens, the SRAM clock gets ``buf_8`` pads
+of its own ahead of its buffer, set at the tap net's driver, enough to bring
+the lead near 0.775 ns. Legalization then moves the SRAM buffers
 by enough to shift a lead by up to 0.2 ns, so the taps are set once more
 after it. In flow run 035 the six leads were 0.714 to 0.917 ns, with 13
 hold cells at the SRAM pin rows (0.714 to 0.781 ns and 9 cells in run 028, 0.736 to 0.843 ns and 11 cells in runs 025
@@ -744,12 +821,13 @@ of the tree. The figure comes from two things:
 The ECO stage checks sign-off's 150 ps for register clock pins at the slow
 corner. Three steps keep the tree inside these limits:
 
-* The gatherer's gates are set on a grid of 14 by 7 sites, 50 by 40 um
-  apart, around the spot where the tree builder puts them. Every gate's
-  registers span all of the gatherer's bit slices, so the tree builder
-  stacked all 96 gates, their roots and 75 balancing pads on one spot over
-  the lane's conjugate product rows, which went from 0.66 to 0.93 density
-  at the tree stage (flow run 035). On the grid the conjugate rows meet by
+* The gatherer's entry gates are set on a grid of 14 by 7 sites, 50 by
+  40 um apart, around the spot where the tree builder puts them. Other
+  gates stay where the tree builder puts them, at their registers. Every
+  entry gate's registers span all of the gatherer's bit slices, so the tree
+  builder stacked all 96 gates, their roots and 75 balancing pads on one
+  spot over the lane's conjugate product rows, which went from 0.66 to
+  0.93 density at the tree stage (flow run 035). On the grid the conjugate rows meet by
   0.882 ns routed before the ECO stage (flow run 036; 0.860 ns in flow run
   038), but some gates stand farther from their registers, and in flow
   run 036 three inputs of their first tree buffers reached 0.311 to
@@ -760,10 +838,11 @@ corner. Three steps keep the tree inside these limits:
   resized root (ECO stage, below).
 * The gatherer's gate tap tree is built after the gates are placed, with
   each group buffer at the centroid of its eight gates.
-* Each gate's root buffer is a ``buf_8`` beside the gate, and the pair is
-  locked on its row while legalization makes room. Left to legalization,
-  the gatherer's pairs ended up 120 to 190 um apart, and a gate drove that
-  wire with 0.37 ns of slew (flow run 019).
+* Each gate's root buffer is a ``buf_8``. The gate, the pads behind it and
+  the root are set in a line on the gate's row and locked while
+  legalization makes room. Left to legalization, the gatherer's gates and
+  roots ended up 120 to 190 um apart, and a gate drove that wire with
+  0.37 ns of slew (flow run 019).
 * Every clock wire is cut at 500 um, once more after the SRAM clocks have
   joined the tree, and the SRAM taps are then set again.
 

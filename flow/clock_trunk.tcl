@@ -4,8 +4,8 @@ set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set trunk_step [ord::microns_to_dbu 450.0]
 set balance_tolerance 0.05
 
-proc trunk_buffer {name x y input} {
-  set master $::trunk_master
+proc trunk_buffer {name x y input {master ""}} {
+  if {$master eq ""} { set master $::trunk_master }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
@@ -82,30 +82,61 @@ dict for {region patterns} $regions {
   dict set tap_points $region [trunk_centre $points]
 }
 
-set region_sinks {}
-foreach sink $sinks {
-  lassign $sink x y
+proc nearest_region {x y} {
   set nearest ""
   set best 1e18
-  dict for {region point} $tap_points {
+  dict for {region point} $::tap_points {
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
     if {$distance < $best} {
       set best $distance
       set nearest $region
     }
   }
-  dict lappend region_sinks $nearest [lindex $sink 2]
+  return $nearest
+}
+
+set region_sinks {}
+foreach sink $sinks {
+  dict lappend region_sinks [nearest_region {*}[lrange $sink 0 1]] [lindex $sink 2]
 }
 
 # Clock gates
-# A unit with a single gate takes its gate straight off the trunk, so that
-# the gate's own tree lines up with the taps' trees. A unit with several
-# (the gatherer's banks) gets a gate tap of its own with a small tree.
-set gate_groups {}
+# A gate that clocks a whole unit comes straight off the trunk, so that its
+# tree lines up with the taps' trees. Such a gate is its unit's only gate and
+# has over 150 registers (the lane's, transform's and estimator's have 224
+# to 1,113). Every other gate joins its region's gate tap, so the trunk
+# gains one attachment a region however many gates the units have. A gate
+# belongs to the region whose patterns match its name, or else to the
+# nearest tap.
+set unit_gate_registers 150
+set grid_gates {u_gather.gen_antenna*}
+
+set gate_units {}
 foreach gate $gates {
   regexp {^([^./]+)} [$gate getName] -> unit
-  dict lappend gate_groups $unit $gate
+  dict lappend gate_units $unit $gate
 }
+
+set trunk_gates {}
+set tap_gates {}
+foreach gate $gates {
+  set name [string map {\\ ""} [$gate getName]]
+  regexp {^([^./]+)} [$gate getName] -> unit
+  set registers [llength [lsearch -all [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {$iterm isInputSignal}] 1]]
+  if {[llength [dict get $gate_units $unit]] == 1 && $registers > $unit_gate_registers} {
+    lappend trunk_gates $gate
+    continue
+  }
+  set home ""
+  dict for {region patterns} $regions {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set home $region }
+    }
+  }
+  if {$home eq ""} { set home [nearest_region {*}[$gate getLocation]] }
+  dict lappend tap_gates $home $gate
+}
+puts "clock trunk: [llength $trunk_gates] gates off the trunk, [llength [concat {*}[dict values $tap_gates]]] on gate taps of [dict size $tap_gates] regions"
 
 # Trunk
 # Buffers stand one step apart on the corridor's centre line, from the port
@@ -117,12 +148,12 @@ set attachments {}
 dict for {region point} $tap_points {
   lappend attachments [list tap $region {*}$point]
 }
-dict for {unit members} $gate_groups {
-  set points {}
-  foreach gate $members {
-    lappend points [$gate getLocation]
-  }
-  lappend attachments [list [expr {[llength $members] > 1 ? "gates" : "gate"}] $unit {*}[trunk_centre $points]]
+dict for {region members} $tap_gates {
+  lappend attachments [list gates $region {*}[trunk_centre [lmap gate $members {$gate getLocation}]]]
+}
+foreach gate $trunk_gates {
+  regexp {^([^./]+)} [$gate getName] -> unit
+  lappend attachments [list gate [string map {\\ "" [ "" ] ""} $unit] {*}[$gate getLocation] $gate]
 }
 
 set port_box [[$block findBTerm clk] getBBox]
@@ -194,7 +225,7 @@ set tap_nets {}
 set tree_nets {}
 set gate_tap_nets {}
 foreach attachment $attachments {
-  lassign $attachment kind name tx ty
+  lassign $attachment kind name tx ty gate
   set index [expr {min($trunk_count - 1, max(0, ($tx - $trunk_start) / $trunk_step))}]
   set feed [trunk_branch clk_$name $index $tx $ty]
   switch $kind {
@@ -209,7 +240,7 @@ foreach attachment $attachments {
     }
     gates {
       set net [trunk_buffer clk_tap_gates_$name $tx $ty $feed]
-      foreach gate [dict get $gate_groups $name] {
+      foreach gate [dict get $tap_gates $name] {
         set iterm [$gate findITerm CLK]
         $iterm disconnect
         $iterm connect $net
@@ -217,7 +248,7 @@ foreach attachment $attachments {
       lappend gate_tap_nets $net clk_gates_$name
     }
     gate {
-      set iterm [[dict get $gate_groups $name] findITerm CLK]
+      set iterm [$gate findITerm CLK]
       $iterm disconnect
       $iterm connect $feed
     }
@@ -233,11 +264,18 @@ foreach net $trunk_nets {
 
 # Groups to balance
 # Each tap's ungated registers form one group, and so do the registers
-# behind each clock gate. A gate on a gate tap is balanced in two steps,
-# first the tap for its latest gate and then each gate on its own.
+# behind each clock gate. A tap's pads go ahead of it. A gate's pads go
+# between its output and its root, so that they toggle only while the gate
+# is open (each gatherer entry about 0.1% of the time). A gate tap first
+# takes pads ahead of it for its latest gate, since those serve all of its
+# gates, and each gate then gets the rest behind it.
 set balance_groups {}
 dict for {region iterms} $region_sinks {
   dict set balance_groups $region [list [get_pins [lmap iterm $iterms {trunk_pin_name $iterm}]] [[$block findInst clk_tap_$region] findITerm A] ""]
+}
+set gate_taps {}
+dict for {region members} $tap_gates {
+  foreach gate $members { dict set gate_taps $gate clk_tap_gates_$region }
 }
 foreach gate $gates {
   set pins {}
@@ -245,9 +283,8 @@ foreach gate $gates {
     if {[$iterm isInputSignal]} { lappend pins [trunk_pin_name $iterm] }
   }
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-  regexp {^([^./]+)} [$gate getName] -> unit
-  set parent [expr {[llength [dict get $gate_groups $unit]] > 1 ? "gates_$unit" : ""}]
-  dict set balance_groups [string map {\\ ""} [$gate getName]] [list [get_pins $pins] [$gate findITerm CLK] $parent]
+  set parent [expr {[dict exists $gate_taps $gate] ? [dict get $gate_taps $gate] : ""}]
+  dict set balance_groups [string map {\\ ""} [$gate getName]] [list [get_pins $pins] [$gate findITerm GCLK] $parent]
 }
 
 # Leaves
@@ -262,10 +299,16 @@ foreach gate $gates {
 # 123,000, and the worst setup slack at global route is +0.042 ns in place
 # of -1.522 ns on the same placement (run 019), though the gatherer's
 # windows are still 89 to 98% full.
+#
+# The tree builder's dummy loads are left out. On run 038's placement it
+# added 961 of them to even out the loads of its leaf buffers, and in a
+# trial without them no group's arrival spread grew by more than 0.022 ns
+# at either corner, the tree stage added 12 fewer hold cells, and the clock
+# network took 4.3 mW less at the typical corner.
 lappend tree_nets [[[$block findBTerm cfg_clk] getNet] getName]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 300 \
-  -repair_clock_nets -apply_ndr none -clk_nets [join $tree_nets " "]
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load -clk_nets [join $tree_nets " "]
 
 # Gatherer gates on a grid
 # The tree builder moves each gate to the centre of its registers. Every
@@ -273,13 +316,23 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # later, their balancing pads all landed on one spot of about 150 by 200 um,
 # over the lane's antenna 1 product rows. Those rows were 93% full after
 # the tree, and the coupling there cost the routed conjugate rows about
-# 0.3 ns (run 035). The gates of a unit are set on a grid around that spot
-# instead, in order of name, and the roots and pads follow them below.
+# 0.3 ns (run 035). The entry gates are set on a grid around that spot
+# instead, in order of name, and their roots and pads follow them below.
+# Other gates stay at their registers.
 set gate_pitch_x [ord::microns_to_dbu 50.0]
 set gate_pitch_y [ord::microns_to_dbu 40.0]
 set core [$block getCoreArea]
-dict for {unit members} $gate_groups {
-  if {[llength $members] < 2} continue
+set grid_units {}
+foreach gate $gates {
+  foreach pattern $grid_gates {
+    if {[string match $pattern [string map {\\ ""} [$gate getName]]]} {
+      regexp {^([^./]+)} [$gate getName] -> unit
+      dict lappend grid_units $unit $gate
+      break
+    }
+  }
+}
+dict for {unit members} $grid_units {
   lassign [trunk_centre [lmap gate $members {$gate getLocation}]] centre_x centre_y
   set rows [expr {int(ceil(sqrt([llength $members] / 2.0)))}]
   set columns [expr {int(ceil(double([llength $members]) / $rows))}]
@@ -326,12 +379,20 @@ foreach {net name} $gate_tap_nets {
 }
 
 # Balance
-# Early groups get a chain of buffers ahead of their tap or gate until each
-# group's mean arrival at the slow corner is within the tolerance of the
-# latest one. The pads are buf_16, because the SRAM clock buffers are later
+# Early groups get a chain of pads at their tap or gate until each group's
+# mean arrival at the slow corner is within the tolerance of the latest one.
+# Pads ahead of a tap are buf_16, because the SRAM clock buffers are later
 # hung on these nets with long wires, which slowed delay cells and buf_4
-# pads by 0.6 to 1.2 ns. A round places as many pads as the mean delay per
-# pad of the round before allows, so it seldom overshoots.
+# pads by 0.6 to 1.2 ns. Pads behind a gate never carry an SRAM clock,
+# because the SRAM taps stay above the gates, so they are buf_8. Those take
+# half the area and power of a buf_16 for about the same delay (0.104 ns
+# against 0.108 ns a pad in a chain at the slow corner), and the gate still
+# drives a buf_8 input. A buf_4 takes 0.130 ns, a step too coarse for the
+# tolerance.
+# A round places as many pads as the mean delay per pad of the round before
+# allows, so it seldom overshoots.
+set gate_pad_master [[ord::get_db] findMaster sg13g2_buf_8]
+
 proc trunk_mean {pins} {
   set times {}
   set step [expr {max(1, [llength $pins] / 40)}]
@@ -352,49 +413,72 @@ proc trunk_means {} {
   return $means
 }
 
-proc trunk_arrival {iterm} {
-  sta::worst_slack_cmd max
-  return [trunk_mean [get_pins [trunk_pin_name $iterm]]]
+# One pad ahead of an input pin, or behind a gate's output
+proc trunk_pad_one {point} {
+  global pad_count
+  set name clk_pad_$pad_count
+  incr pad_count
+  set inst [$point getInst]
+  lassign [$inst getLocation] x y
+  if {![$point isOutputSignal]} {
+    set net [trunk_buffer $name $x $y [$point getNet]]
+    $point disconnect
+    $point connect $net
+    return $::trunk_master
+  }
+  set feed [$point getNet]
+  set loads [lsearch -all -inline -not [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  set x [expr {$x + [[$inst getMaster] getWidth] + [$::gate_pad_master getWidth] / 2}]
+  set net [trunk_buffer $name $x $y $feed $::gate_pad_master]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $::gate_pad_master
 }
 
-# Pads ahead of each root until it arrives by the given shift later
+# Pads at each point until its pins arrive by the given shift later
+# Each round reads the group's own mean, not the arrival at the pin ahead
+# of it. Read at the pin, the history tap still ended 0.13 ns early of the
+# latest group in run 038.
 proc trunk_pad {shifts} {
-  global pad_delay pad_count
-  set roots {}
-  dict for {root shift} $shifts {
-    if {$shift > $::balance_tolerance} { dict set roots $root [expr {[trunk_arrival $root] + $shift}] }
+  global pad_delay
+  set goals {}
+  dict for {point entry} $shifts {
+    lassign $entry shift pins
+    if {$shift > $::balance_tolerance} { dict set goals $point [list [expr {[trunk_mean $pins] + $shift}] $pins] }
   }
-  while {[dict size $roots]} {
+  while {[dict size $goals]} {
+    set befores [dict map {point entry} $goals {trunk_mean [lindex $entry 1]}]
     set placed {}
-    set arrivals [dict map {root goal} $roots {trunk_arrival $root}]
-    dict for {root goal} $roots {
-      set before [dict get $arrivals $root]
-      set count [expr {int(($goal - $before + 0.02) / $pad_delay)}]
+    dict for {point entry} $goals {
+      set master [expr {[$point isOutputSignal] ? $::gate_pad_master : $::trunk_master}]
+      set before [dict get $befores $point]
+      set count [expr {int(([lindex $entry 0] - $before + 0.02) / [dict get $pad_delay $master])}]
       if {$count < 1} {
-        dict unset roots $root
+        dict unset goals $point
         continue
       }
-      lassign [[$root getInst] getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
-        set net [trunk_buffer clk_pad_$pad_count $x $y [$root getNet]]
-        $root disconnect
-        $root connect $net
-        incr pad_count
+        trunk_pad_one $point
       }
-      lappend placed $root $count $before
+      lappend placed $point $master $count $before
     }
     if {![llength $placed]} break
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
     set delays {}
-    foreach {root count before} $placed {
-      lappend delays [expr {([trunk_arrival $root] - $before) / $count}]
+    foreach {point master count before} $placed {
+      dict lappend delays $master [expr {([trunk_mean [lindex [dict get $goals $point] 1]] - $before) / $count}]
     }
-    set pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    dict for {master values} $delays {
+      dict set pad_delay $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
   }
 }
 
 set_propagated_clock [all_clocks]
-set pad_delay 0.1
+set pad_delay [dict create $trunk_master 0.1 $gate_pad_master 0.1]
 set pad_count 0
 set means [trunk_means]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -404,32 +488,43 @@ dict for {group mean} $means {
   puts [format "  %-52s %.3f ns" $group $mean]
 }
 
+# Taps, gates off the trunk and gate taps
 set shifts {}
-set gate_taps {}
+set tap_latest {}
 dict for {group entry} $balance_groups {
-  set parent [lindex $entry 2]
+  lassign $entry pins point parent
+  set shift [expr {$latest - [dict get $means $group]}]
   if {$parent eq ""} {
-    dict set shifts [lindex $entry 1] [expr {$latest - [dict get $means $group]}]
-  } else {
-    dict lappend gate_taps $parent [dict get $means $group]
+    dict set shifts $point [list $shift $pins]
+  } elseif {![dict exists $tap_latest $parent] || $shift < [lindex [dict get $tap_latest $parent] 0]} {
+    dict set tap_latest $parent [list $shift $pins]
   }
 }
-dict for {parent values} $gate_taps {
-  dict set shifts [[$block findInst clk_tap_$parent] findITerm A] [expr {$latest - [tcl::mathfunc::max {*}$values]}]
+dict for {parent entry} $tap_latest {
+  dict set shifts [[$block findInst $parent] findITerm A] $entry
 }
 trunk_pad $shifts
 
+# Gates on gate taps
 set means [trunk_means]
 set shifts {}
 dict for {group entry} $balance_groups {
-  if {[lindex $entry 2] ne ""} {
-    dict set shifts [lindex $entry 1] [expr {$latest - [dict get $means $group]}]
+  lassign $entry pins point parent
+  if {$parent ne ""} {
+    dict set shifts $point [list [expr {$latest - [dict get $means $group]}] $pins]
   }
 }
 trunk_pad $shifts
 
 set means [trunk_means]
-puts "clock trunk: $trunk_count trunk buffers, [dict size $tap_nets] taps, $pad_count pads"
+set behind 0
+foreach inst [$block getInsts] {
+  if {[string match clk_pad_* [$inst getName]] && [[$inst getMaster] getName] eq [$gate_pad_master getName]} { incr behind }
+}
+puts "clock trunk: $trunk_count trunk buffers, [dict size $tap_nets] taps, [dict size $tap_gates] gate taps, $pad_count pads ([expr {$pad_count - $behind}] ahead of taps, $behind behind gates)"
 dict for {group mean} $means {
   puts [format "  %-52s %5d sinks  mean %.3f ns" $group [llength [lindex [dict get $balance_groups $group] 0]] $mean]
+}
+dict for {master delay} $pad_delay {
+  puts [format "clock trunk: %s pads %.3f ns each at the slow corner" [$master getName] $delay]
 }

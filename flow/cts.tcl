@@ -201,7 +201,8 @@ dict for {sram iterm} $sram_clocks {
 
 # Move each tap up or down the tree until the lead is in range
 # What moves is the head of the SRAM buffer's feed: the buffer itself, or
-# the first of the buffers that a wire cut put ahead of it alone.
+# the first of the buffers that a wire cut or the pads below put ahead of
+# it alone.
 proc feed_head {buffer} {
   set input [$buffer findITerm A]
   while {1} {
@@ -211,9 +212,64 @@ proc feed_head {buffer} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       if {[$iterm isInputSignal]} { incr loads }
     }
-    if {$driver eq "" || $loads != 1 || ![string match wire* [$driver getName]]} { return $input }
+    if {$driver eq "" || $loads != 1} { return $input }
+    set name [$driver getName]
+    if {![string match wire* $name] && ![string match sram_pad_* $name]} { return $input }
     set input [$driver findITerm A]
   }
+}
+
+# SRAM clocks behind a gate's pads
+# Where even the latest net above the nearest register leads by more than
+# the window, that register's gate has its balancing pads behind it, below
+# any net that an SRAM clock may take. The transform SRAM's input
+# registers are gated, and in a trial on run 038's placement its clock led
+# by 1.284 ns off the trunk. Such an SRAM clock gets buf_8 pads ahead of its
+# buffer, enough to bring the lead near the middle of the window. The pads
+# stand at the tap net's driver. Set at the SRAM in a trial, they left the
+# long wire on the trunk, and every group off that trunk buffer came
+# 0.13 ns later.
+set sram_pad_count 0
+proc pad_sram_feed {sram buffer lead} {
+  global lead_low lead_high pad_delay gate_pad_master sram_pad_count
+  set delay [dict get $pad_delay $gate_pad_master]
+  set count [expr {max(1, round(($lead - ($lead_low + $lead_high) / 2) / $delay))}]
+  set head [feed_head $buffer]
+  foreach iterm [[$head getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] x y }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create [ord::get_db_block] $gate_pad_master sram_pad_$sram_pad_count]
+    set net [odb::dbNet_create [ord::get_db_block] sram_pad_net_$sram_pad_count]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect [$head getNet]
+    [$pad findITerm X] connect $net
+    $head disconnect
+    $head connect $net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set head [$pad findITerm A]
+    incr sram_pad_count
+  }
+  puts [format "cts: %s lead %.3f on the latest net above its registers, %d pads ahead of its clock buffer" $sram $lead $count]
+}
+
+# Pads come off one at a time while the lead is short, before the feed moves
+proc unpad_sram_feed {sram buffer lead} {
+  set head [feed_head $buffer]
+  set pad [$head getInst]
+  if {![string match sram_pad_* [$pad getName]]} { return 0 }
+  set feed [$head getNet]
+  set net [[$pad findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  puts [format "cts: %s lead %.3f, one pad taken off its clock feed" $sram $lead]
+  return 1
 }
 
 proc move_sram_taps {} {
@@ -228,13 +284,22 @@ proc move_sram_taps {} {
       set lead [expr {$mean - [slow_arrival [get_pins $sram/A_CLK]]}]
       dict set tried $sram $index $lead
       if {$lead < $lead_low} {
+        if {$index == 0 && [unpad_sram_feed $sram $buffer $lead]} {
+          incr moved
+          continue
+        }
         set next [expr {$index + 1}]
       } elseif {$lead > $lead_high} {
         set next [expr {$index - 1}]
       } else {
         continue
       }
-      if {$next < 0 || $next >= [llength $candidates]} continue
+      if {$next < 0} {
+        pad_sram_feed $sram $buffer $lead
+        incr moved
+        continue
+      }
+      if {$next >= [llength $candidates]} continue
 
       # Where the window falls between two neighbouring nets, the tap
       # settles on whichever of them gives the lead nearer the middle.
@@ -260,9 +325,10 @@ repair_clock_nets -max_wire_length 500
 move_sram_taps
 
 # Gates beside their root buffers
-# Each gate and the root buffer beside it are set on the rows where they
-# stand and locked while the other cells make room. Left to legalization,
-# the gatherer's gates and roots still ended up 150 to 190 um apart.
+# Each gate, the pads behind it and its root buffer are set in a line on the
+# gate's row and locked while the other cells make room. Left to
+# legalization, the gatherer's gates and roots still ended up 150 to 190 um
+# apart.
 proc lock_on_row {inst taken} {
   upvar $taken used
   set block [ord::get_db_block]
@@ -297,13 +363,21 @@ set locked {}
 foreach gate [$block getInsts] {
   if {![string match sg13g2_*gcp* [[$gate getMaster] getName]]} continue
   if {[lock_on_row $gate taken]} { lappend locked $gate }
-  lassign [$gate getLocation] gate_x gate_y
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set root [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
-    $root setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
-    if {[lock_on_row $root taken]} { lappend locked $root }
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  set net [[$gate findITerm GCLK] getNet]
+  while {$net ne ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set buffer [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+      $buffer setLocation $x $y
+      if {[lock_on_row $buffer taken]} { lappend locked $buffer }
+      set x [expr {[lindex [$buffer getLocation] 0] + [[$buffer getMaster] getWidth]}]
+      if {[string match clk_pad_* [$buffer getName]]} { set next [[$buffer findITerm X] getNet] }
+    }
+    set net $next
   }
 }
 global_connect
@@ -311,7 +385,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "cts: [llength $locked] clock gates and root buffers held in place for legalization"
+puts "cts: [llength $locked] clock gates, pads behind them and root buffers held in place for legalization"
 
 # Legalization moves the SRAM buffers and the wire cuts ahead of them,
 # which shifted leads by up to 0.2 ns in trials, so the taps are set once
