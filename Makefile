@@ -144,3 +144,4 @@ clean:
 
 include verify.mk
 include handoff.mk
+include power.mk

@@ -42,6 +42,7 @@ changed.
 | clock-path transition, every corner | 0.3 ns | met: worst 0.238 ns at the slow corner, 18,384 pins | 038, `make clock-slew` |
 | DRC, LVS, antennas | clean | clean | 038 |
 | power on the workload, typical corner | reported | 76.18 mW, 34.80 mW of it in the clock network (release 1.0: 75.12 and 33.84 mW) | 038 |
+| power by part, typical corner | reported | idle 54.43 mW, workload 77.02 mW (clock network 35.38 mW), field average 54.92 mW | 038, `make power-breakdown` |
 | coverage | 90% of lines and branches | 99.75% and 98.93% | 038 |
 | mutants | 26 of 30 | **25 of 30, open** | 038 |
 | kit cell Liberty 0.1.4 (probe) | met at every corner | setup +0.156 ns slow, hold +0.011 ns fast, both modes | 038, `make kit-liberty` |
@@ -83,7 +84,9 @@ figure with its source, each open item with its figures and reason, and the
 own checks. The release notes (Mammoth-NPRACH release notes) list what each
 release holds and what changed. The integration notes (Mammoth-NPRACH
 integration) give the outline, pins, power grid, clocks, resets and scan for
-the chip team, and `runs/` holds the record of every flow run.
+the chip team, the power breakdown (Mammoth-NPRACH power) gives the
+power of run 038 by part and the field's average, and `runs/` holds the
+record of every flow run.
 
 ## Building and testing
 
@@ -100,15 +103,16 @@ the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and `patch`.
 | `make views-check` | every port on its edge, the abstract's obstruction and symmetry, the hand-off set timed alone against the final stage, and the timing models against the routed block |
 | `make kit-liberty` | a probe: the final database timed with the kit's cell Liberty 0.1.4 and the flow's 0.1.3 |
 | `make checks`, `make checks-bad` | the own checks, and each of them on its spoiled input |
+| `make power-breakdown`, `make power-breakdown-bad` | the final database's power by part under the workload and the idle and beats stimulus, with the field's average, in `build/power/`; and each of its checks on a spoiled input |
 | `make bench-rounding-bad` | each one-unit change of a rounding constant in the lane, the transform and the gatherer (`tests/cases/rounding_bad/`) on a copy of the sources, passing only when the bench fails every copy; outside `make test` |
 
 Results go to `build/`, which is not part of the repository.
 
 | folder | contents |
 |---|---|
-| `rtl/`, `tb/`, `model/` | SystemVerilog, the testbench (locked with the limits and the bench cases), the bit-exact Python model |
+| `rtl/`, `tb/`, `model/` | SystemVerilog, the testbench (locked with the limits and the bench cases) and the power runs' stimulus, the bit-exact Python model |
 | `tests/cases/` | stimulus, expected reports and the own checks' spoiled inputs |
 | `constraints/`, `flow/` | SDC for both modes, the flow's own stages |
 | `scripts/`, `signoff/` | the own checks and analysis scripts, the sign-off configuration and pending list |
-| `doc/` | specification, interface, review table, sign-off status, integration, release notes |
+| `doc/` | specification, interface, review table, sign-off status, integration, release notes, power |
 | `runs/` | the table of flow runs, a record of each and `signoff.csv` |
