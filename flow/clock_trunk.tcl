@@ -104,10 +104,14 @@ foreach sink $sinks {
 # A gate that clocks a whole unit comes straight off the trunk, so that its
 # tree lines up with the taps' trees. Such a gate is its unit's only gate and
 # has over 150 registers (the lane's, transform's and estimator's have 224
-# to 1,113). Every other gate joins its region's gate tap, so the trunk
-# gains one attachment a region however many gates the units have. A gate
-# belongs to the region whose patterns match its name, or else to the
-# nearest tap.
+# to 1,113). The gatherer's entry gates keep a gate tap of their own. Every
+# other gate joins its region's gate tap, so the trunk gains one attachment
+# a region however many gates the units have. A gate belongs to the region
+# whose patterns match its name, or else to the nearest tap. With the entry
+# gates on the gather region's tap, the tap's pads were set for that
+# region's latest gate, 0.6 ns later than the entries, and the entries took
+# 559 pads behind them in the crowded gatherer rows (trial on the gated
+# RTL).
 set unit_gate_registers 150
 set grid_gates {u_gather.gen_antenna*}
 
@@ -128,9 +132,14 @@ foreach gate $gates {
     continue
   }
   set home ""
-  dict for {region patterns} $regions {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { set home $region }
+  foreach pattern $grid_gates {
+    if {[string match $pattern $name]} { set home entries }
+  }
+  if {$home eq ""} {
+    dict for {region patterns} $regions {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set home $region }
+      }
     }
   }
   if {$home eq ""} { set home [nearest_region {*}[$gate getLocation]] }
