@@ -1,9 +1,10 @@
 # ECO on the routed database: slew, capacitance, setup and hold on extracted parasitics
 #
-# One full round repairs and routes the whole design again. Patch rounds
-# (flow/eco_patch.tcl) follow while a register clock pin is over the slew
-# limit or setup or hold is missed, up to ECO_ROUNDS rounds in all (4).
-# flow/eco_shift.tcl then repairs hold in scan shift mode.
+# The full round repairs slew and capacitance, routes the whole design again
+# and extracts it, then repairs setup and hold and routes the changed nets.
+# Patch rounds (flow/eco_patch.tcl) follow while a register clock pin is
+# over the slew limit or setup or hold is missed, up to ECO_ROUNDS rounds in
+# all (4). flow/eco_shift.tcl then repairs hold in scan shift mode.
 
 source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/views.tcl
@@ -28,6 +29,30 @@ proc report_state {label} {
   set cap [sta::max_capacitance_violation_count]
   puts [format "eco %s: setup %.3f ns on %d endpoints, hold %.3f ns on %d, violations of slew %d and capacitance %d (SRAM read pins included)" \
     $label $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min] $slew $cap]
+}
+
+# One repair, with the state it starts from and the cells it changed
+proc eco_repair {label script} {
+  report_state "$label, before"
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  uplevel 1 $script
+  set inserted 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr inserted
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $masters] + $inserted - [llength [$block getInsts]]}]
+  puts "eco $label: $inserted cells inserted, $resized resized, $removed removed"
+  report_state "$label, after"
 }
 
 # Extraction
@@ -72,10 +97,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set state [eco_round_start]
 
   # Repair
-  # A full round repairs slew and capacitance first, then setup, then hold
-  # with the margin of the earlier stages. The delay cells are kept for hold
-  # alone: left free, the fanout repair put two of them on a read-select net
-  # of the gatherer (3.1 ns, run 017). A patch round (flow/eco_patch.tcl)
+  # A full round repairs slew and capacitance first and routes the whole
+  # design, which is then extracted again before setup and hold are
+  # repaired with the margin of the earlier stages. Run straight after
+  # repair_design, the setup repair timed every net that repair_design had
+  # changed on wire-load models (EST-0027): in run 038 it found no
+  # violation on a design routed at -0.529 ns, and the round's result
+  # rested on the extraction after it. The setup and hold changes are
+  # routed as in a patch round, so every other net keeps the parasitics
+  # that the setup repair saw. The delay cells are kept for hold alone:
+  # left free, the fanout repair put two of them on a read-select net of
+  # the gatherer (3.1 ns, run 017). A patch round (flow/eco_patch.tcl)
   # runs only while something is left to mend, and sizes nothing: it delays
   # the clocks of registers that miss setup, takes registers off detoured
   # clock wires, and repairs hold with less margin, since its parasitics
@@ -84,17 +116,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
   set_dont_use $delay_cells
   if {$patch} {
-    if {$setup < $setup_target} { eco_useful_skew $setup_target 0.15 6 }
-    if {$clock_pins > 0} { eco_clock_pins 0.150 }
-    if {$clock_drivers > 0} { eco_clock_drivers $clock_path_limit }
+    eco_repair "round $round clock repair" {
+      if {$setup < $setup_target} { eco_useful_skew $setup_target 0.15 6 }
+      if {$clock_pins > 0} { eco_clock_pins 0.150 }
+      if {$clock_drivers > 0} { eco_clock_drivers $clock_path_limit }
+    }
   } else {
-    repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -repair_tns 100
+    eco_repair "round 1 slew repair" {repair_design -slew_margin 20 -cap_margin 10}
+    eco_round_end $state 1 "eco round 1 slew repair" $out/5_3_eco.slew.drc.rpt
+    write_db $out/5_3_eco.odb
+    read_extracted $out/5_3_eco.odb $out/5_3_eco.1.slew.spef
+    report_closure $out/5_3_eco.closure.rpt "round 1, slew and capacitance repaired and routed"
+    set state [eco_round_start]
+    eco_repair "round 1 setup repair" {repair_timing -setup -repair_tns 100}
   }
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin [expr {$patch ? 0.02 : 0.05}]
+  eco_repair "round $round hold repair" {repair_timing -hold -hold_margin [expr {$patch ? 0.02 : 0.05}]}
 
-  eco_round_end $state [expr {!$patch}] "eco round $round" $out/5_3_eco.drc.rpt
+  eco_round_end $state 0 "eco round $round" $out/5_3_eco.drc.rpt
   write_db $out/5_3_eco.odb
   read_extracted $out/5_3_eco.odb $out/5_3_eco.$round.spef
   report_state "round $round"

@@ -43,14 +43,16 @@ proc eco_round_start {} {
 # Round end
 # Cells that repair left alone are locked for legalization, so only new and
 # resized cells move, and the global routes of every other net still fit.
-# Global routes are then laid again for the nets that repair changed. A
-# whole round takes up every signal wire and routes the design again in
-# detail on its global routes: routing only the changed nets, with the rest
-# left in place, was still at about 2,400 violations after seven passes with
-# 813 changed nets (run 016), while a whole detailed route converges in
-# five. A patch round changes few nets and takes up only their wires: with
-# 89 changed nets the router reached no violation in six passes (run 019
-# trial). Fill and supply pins go in before routing, as in the route stage.
+# Global routes are then laid again for the nets that repair changed. After
+# the full round's slew repair every signal wire is taken up and the design
+# is routed again in detail on its global routes: routing only the changed
+# nets, with the rest left in place, was still at about 2,400 violations
+# after seven passes with 813 changed nets (run 016), while a whole detailed
+# route converges in five. The other repairs change few nets and take up
+# only their wires: with 89 changed nets the router reached no violation in
+# six passes (run 019 trial). Fill and supply pins go in before routing, as
+# in the route stage. The router runs on eight threads unless ROUTE_THREADS
+# gives another count, and a run on another count can route differently.
 proc eco_round_end {state whole label drc_report} {
   lassign $state before status
   set block [ord::get_db_block]
@@ -96,8 +98,9 @@ proc eco_round_end {state whole label drc_report} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  set_thread_count 8
+  set threads [thread_count]
+  set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
   detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
-  set_thread_count 4
+  set_thread_count $threads
   return [llength $changed]
 }
