@@ -630,6 +630,130 @@ never acts and the RTL has none. A transform output stays below 2^19.5, so the
 power stays below about 2^39 and the metric never saturates, and a
 ``THRESHOLD`` above about 2^31 never detects.
 
+Power
+-----
+
+Release 1.1 was measured with ``make power-breakdown`` on the final layout
+of flow run 038 at the typical corner, before any change of release 1.2.
+The method, the stimuli and their checks are in the document Mammoth-NPRACH
+power. The workload is the testbench's ``workload`` run (192,621 cycles,
+12 updates). Idle is 4,000 cycles with both resets released, the registers
+configured as the workload configures them, no tone beat and no update.
+Each line below is internal plus switching power, and the clock network's
+lines hold its buffers, pads, dummy loads and gates, with the switching
+power that clock nets spend on register and SRAM clock pins on lines of
+their own.
+
+.. list-table:: Power of release 1.1 by part, flow run 038, typical corner (mW)
+   :header-rows: 1
+
+   * - line
+     - part
+     - workload
+     - idle
+   * - P1
+     - clock trunk
+     - 0.433
+     - 0.433
+   * - P2
+     - region taps and their trees (5 taps)
+     - 17.522
+     - 17.522
+   * - P3
+     - the gatherer's gate tap tree
+     - 0.911
+     - 0.911
+   * - P4
+     - clock gates (99)
+     - 0.215
+     - 0.210
+   * - P5
+     - trees under the gates (transform, lane, estimator, entries)
+     - 4.371
+     - 0.000
+   * - P6
+     - balancing pads (217 ``buf_16``, 138 of them ahead of gates)
+     - 5.416
+     - 5.416
+   * - P7
+     - dummy loads of the tree builder (961)
+     - 2.885
+     - 2.362
+   * - P8
+     - SRAM clock buffers and the ``cfg_clk`` tree
+     - 0.310
+     - 0.310
+   * - P9
+     - clock nets on register and SRAM clock pins
+     - 3.310
+     - 2.616
+   * -
+     - clock network (P1 to P9)
+     - 35.372
+     - 29.779
+   * - P10
+     - registers on the free clock, internal
+     - 22.212
+     - 24.630
+   * - P11
+     - registers under a gate, internal
+     - 8.615
+     - 0.000
+   * - P12
+     - register outputs, data logic and hold cells
+     - 7.380
+     - 0.004
+   * - P13
+     - SRAMs
+     - 3.421
+     - 0.000
+   * - P14
+     - leakage
+     - 0.023
+     - 0.022
+   * -
+     - total
+     - 77.022
+     - 54.434
+
+Sign-off's own figure for the workload is 76.18 mW with 34.80 mW in the
+clock network. The difference of about 1% is the extraction, since sign-off
+extracts on its own, and the internal power, which carries the activity,
+agrees to the microwatt. At idle the free registers of P10 are the
+sequencer (6.17 mW), the gatherer outside its entries (5.32 mW), the peak
+detector (3.59 mW), the history wrappers (4 x 0.66 mW), the register map
+(1.67 mW), the report FIFO (1.61 mW), the transform outside its gate
+(0.95 mW), the register port (0.74 mW) and the correlation and return
+stages (1.35 mW). Most of these registers load a few times per candidate or
+per update, yet their clock pins take a full clock every cycle, and so do
+the leaf buffers of P2 above them.
+
+In the field a repetition of 20 symbols lasts 5.333 ms and brings 1,920
+beats and one update. The field's average is idle power plus the energy of
+one repetition's gathering and update spread over those 5.333 ms:
+
+``P_field = P_idle + (1,920 x E_beat + E_update) / 5.333 ms``
+
+A beat costs 0.169 nJ above idle, from two runs of the same symbol group at
+the field's rate and at half of it, and an update 2.262 uJ above idle and
+its beats, from the workload. That gives 54.434 + 0.061 + 0.424 =
+54.919 mW, so in the field release 1.1 burns almost exactly its idle power.
+
+.. list-table:: Release 1.2's changes and the lines they answer
+   :header-rows: 1
+
+   * - change
+     - line
+   * - load-enable gating, 30 gates over 2,957 registers (Load-enable
+       gating, below)
+     - P10, and the leaf buffers of P2 that serve those registers
+   * - a gate's balancing pads behind it, in ``buf_8`` (Clock tree, below)
+     - P6, the 138 pads ahead of gates
+   * - no dummy loads in the tree
+     - P7
+   * - the entry gates on a gate tap of their own
+     - P6, since sharing the region's tap took 559 pads (flow run 041)
+
 Clocks, resets and test
 -----------------------
 
@@ -660,7 +784,7 @@ Load-enable gating
 In release 1.1 about 3,700 registers ran on the free clock, and on the
 workload each cost about 5 uW in its own clock pin and about 2 uW more in the
 leaf buffers above it, although most of them load a few times per candidate
-or per update (Power, below). Release 1.2 therefore puts every large register
+or per update (Power, above). Release 1.2 therefore puts every large register
 group that loads under one condition behind a gate of its own:
 
 * A group of at least 16 registers that loads only under a condition gets a
@@ -786,13 +910,14 @@ SRAM pins (the history write stages, 4 x 136 flops, and the correlation
 port), the transform memory's capture inside the transform's own gate, and
 every valid bit, counter, state machine and pulse.
 
-Each unit with several new gates takes them on a gate tap of its region, as
-the gatherer's entry gates do, so that the trunk gains one attachment per
-region and not one per gate. A gate's balancing pads go between the gate and
-its root buffer, where they toggle only while the gate is open, and not ahead
-of its clock pin. The gate-enable paths of release 1.1 had 2.3 to 3.9 ns of
-slack at the slow corner (flow run 038), enough for the up to 1 ns that this
-takes from them.
+The new gates hang on a gate tap of their region, so that the trunk gains
+one attachment per region and not one per gate (Clock tree, below). A
+gate's balancing pads go between the gate and its root buffer, where they
+toggle only while the gate is open, and not ahead of its clock pin. The
+gate-enable paths of release 1.1 had 2.3 to 3.9 ns of slack at the slow
+corner (flow run 038), enough for the up to 1 ns that this takes from them,
+and every enable of the gated RTL met by 3.9 ns or more at placement (flow
+run 041).
 
 Each domain releases its own reset through ``nprach_reset_sync`` (asserted
 asynchronously, released after two edges, bypassed when ``scan_mode`` is 1).
@@ -831,12 +956,15 @@ the centroid of its units' clock pins, and every register that no clock gate
 serves hangs on the nearest tap. A gate that clocks a whole unit comes
 straight off the trunk. Such a gate is its unit's only gate and serves over
 150 registers, as the lane's, estimator's and transform's do (224 to 1,113
-registers). Every other gate hangs on a gate tap of its region, which takes
-the region's gates whatever their number, so the trunk gains one attachment
-a region and no trunk net drives more than six loads. Today these are the
-gatherer's 96 entry gates, and gates that units add on groups of registers
-join them in the same way. A gate belongs to the region whose unit names it
-matches, or else to the nearest tap. Below the taps and gates the tree
+registers). The gatherer's 96 entry gates share a gate tap of their own.
+Every other gate hangs on a gate tap of its region, which takes the
+region's gates whatever their number, so the trunk gains one attachment a
+region and no trunk net drives more than six loads. A gate belongs to the
+region whose unit names it matches, or else to the nearest tap. The entry
+gates are kept apart because a gate tap's shared pads are set for its
+latest gate: on the gather region's tap, with the pipeline and register
+map gates about 0.6 ns later, the entries took 559 pads behind them in the
+gatherer's crowded rows (flow run 041). Below the taps and gates the tree
 builder clusters the registers by eight at most, which is the Liberty
 fanout limit, with ``sg13g2_buf_8`` for its tree and sink buffers. Left to
 itself it took ``buf_16`` throughout: each of the gatherer's 96 entry
