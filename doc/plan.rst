@@ -1198,13 +1198,30 @@ repairs the routed design on extracted parasitics:
    register nearest the mean clock arrival, chosen as they are read, and
    without wire parasitics that choice fell on a register 0.15 ns earlier
    than sign-off's (flow run 021).
-3. Slew and capacitance, then setup, then hold (with the margin of 0.05 ns
-   of the earlier stages) are repaired, with the delay cells kept for hold.
-   Only new and resized cells move. Data pins are held to a transition of
-   1.2 ns here, as at global route (see Data transition limit below).
+3. Slew and capacitance are repaired. Data pins are held to a transition
+   of 1.2 ns here, as at global route (see Data transition limit below).
+   Only new and resized cells move.
 4. The changed nets get new global routes, every signal wire is taken up,
    and the design is routed in detail again on its global routes, with fill
-   in place.
+   in place. The routed design is then extracted again.
+5. Setup, then hold (with the margin of 0.05 ns of the earlier stages) are
+   repaired on that extraction, with the delay cells kept for hold, and
+   only the nets that they changed are routed again.
+
+Up to run 038 setup was repaired straight after step 3. The resizer then
+timed every net that the slew repair had changed on wire-load models
+(OpenROAD's EST-0027 warning). Repeated on run 038's routed database, it
+read +0.155 ns there and found nothing to mend, so the round's result
+(+0.266 ns in run 038) rested on the extraction after it. Tried on the same database (flow run 039) with the extraction in
+between, the setup repair read +0.196 ns on extracted parasitics and again
+had nothing to mend, and the hold repair found 88 endpoints at up to
+-0.075 ns. Its 87 delay cells changed 174 nets, which the router cleared in
+five passes, and the round read +0.198 ns and +0.048 ns of hold, since
+every other net kept the routes that the repairs had seen. The stage ended
+at +0.199 ns, against +0.230 ns in run 038. The difference comes from the
+whole detailed route, which met the read by 0.196 ns here and by 0.266 ns
+in run 038 with the hold cells in place. The split costs one extraction and
+one routing of the changed nets (about 14 minutes on four threads).
 
 The global-route stage's estimate carries the same capacitance scale, and
 takes its layer values from a fit to run 035's extraction
@@ -1223,8 +1240,8 @@ the read's Metal4 and Metal5 nets).
 
 Routing only the changed nets and keeping the rest converged too slowly
 with 813 changed nets (about 2,400 violations after seven passes), so the
-first round routes the whole design again, which takes about as long as the
-route stage.
+slew repair's changes are routed with the whole design again, which takes
+about as long as the route stage.
 
 That routing moves the detours again: in run 018 the first round repaired
 setup to -0.046 ns before routing and read -0.796 ns after it. Its sized
@@ -1237,7 +1254,7 @@ missed, up to
 ``ECO_ROUNDS`` rounds in all (four by default). A patch round sizes
 nothing:
 
-5. Every register that a failing setup path ends on, and whose outputs have
+6. Every register that a failing setup path ends on, and whose outputs have
    the margin and 0.5 ns to spare, gets a chain of ``buf_4`` ahead of its
    clock pin, one for each 0.15 ns it misses the margin of 0.1 ns by (six
    at most). The gatherer's accumulator registers have 2.8 ns or more of
@@ -1248,16 +1265,16 @@ nothing:
    the full round it allowed ``acc_q_2[17]`` (-0.459 ns) two of the four
    stages that it needed, and setup stayed at -0.204 ns through four
    rounds, so the chain is not bounded by hold.
-6. Every register clock pin over 150 ps at the slow corner (the
+7. Every register clock pin over 150 ps at the slow corner (the
    specification's limit is 150 ps at the typical corner; the slow corner
    reads 1.17 to 1.23 times as much there) goes, with its neighbours within
    50 um, onto a ``buf_4`` of its own.
-7. Every other clock-path pin over 0.27 ns at the slow corner (the
+8. Every other clock-path pin over 0.27 ns at the slow corner (the
    constraints limit clock paths to 0.3 ns) gets its driver one size up,
    ``buf_4`` to ``buf_8`` to ``buf_16``. In flow run 036 three inputs of
    gatherer tree buffers read 0.311 to 0.326 ns once routed, where the
    tree stage's estimate read under 0.2 ns.
-8. Hold is repaired with a margin of 0.02 ns, in the functional mode, where
+9. Hold is repaired with a margin of 0.02 ns, in the functional mode, where
    the resizer sees the setup slack of each path that a delay cell would
    lengthen, and only the changed nets are routed again, the rest staying
    as extracted.

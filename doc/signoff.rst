@@ -278,13 +278,18 @@ Hold margin
   (+0.050 ns at the fast corner).
 
 Setup repair in the ECO stage's full round
-  The full round's ``repair_timing -setup`` runs after ``repair_design``,
-  and the nets that ``repair_design`` changed carry no extracted
-  parasitics until the next extraction (OpenROAD's EST-0027, wire-load
-  models). In run 038 it found no violation after the 40 buffers for the
+  In run 038 the full round's ``repair_timing -setup`` ran straight after
+  ``repair_design``, and the nets that ``repair_design`` changed carried
+  no extracted parasitics until the next extraction (OpenROAD's EST-0027,
+  wire-load models). It found no violation after the 40 buffers for the
   transition limit, so the round's result, +0.266 ns, rests on the
   re-extraction after routing and not on a repair that saw the routed
-  parasitics.
+  parasitics. The flow now routes and extracts the design between the two
+  repairs (design plan, ECO stage). Tried on run 038's routed database (flow run 039),
+  the setup repair read +0.196 ns on extracted parasitics, where it had
+  read +0.155 ns before, and again had nothing to mend. The stage ended at
+  +0.199 ns of setup and +0.051 ns of hold, against run 038's +0.230 and
+  +0.050 ns. Release 1.1 was built without the change.
 
 Review cases the bench cannot reach
   Three cases of the release 1.1 review (design review, T3, T6 and T8) are
