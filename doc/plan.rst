@@ -1529,10 +1529,15 @@ Sign-off's mutant check caught 26 of 30 mutants and 19 of 20 in control
 logic before the timing changes of the lane, transform, gatherer, estimator
 and peak detector, and 25 of 30 after them, because the draw moved, as on
 the RTL of ``e619b56`` (flow run 028) and of ``6f748c4``, with the same
-survivors. The
-survivors change nothing at the ports under any legal
-stimulus, which directed runs with report stalls of every length from 1 to 48
-cycles and core resets at many points of an update confirmed:
+survivors. On release 1.2's gated RTL the draw moved again, and the check
+still catches 25 of 30 and 19 of 20 in control logic. Three survivors are
+those of release 1.1 (``hop_raw``, ``pk_in_cand``, the transform memory's
+``read_issued``) and so is the control survivor. ``xf_more`` and the
+history transport enable were not drawn, and two new survivors came in,
+both beside a new gate (the last two below). Every survivor changes
+nothing at the ports under any legal stimulus, which directed runs with
+report stalls of every length from 1 to 48 cycles and core resets at many
+points of an update confirmed for those of release 1.1:
 
 * ``hop_raw[1]`` stuck at 1 in ``hop_raw >= 12`` (sequencer): for every
   5-bit value, setting bit 1 never moves it across 12, because 12 is 01100.
@@ -1542,14 +1547,29 @@ cycles and core resets at many points of an update confirmed:
   original value.
 * ``read_issued`` stuck at 1 (transform memory wrapper): the capture register
   also loads between reads, and the transform never uses those values.
-* ``xf_more`` never reset (sequencer): it is read only in the transform phase,
-  and the only way into that phase sets it.
-* the enable of history memory 1's transport stage stuck at 1: the memory
-  then reads every cycle it does not write, and the wrapper's capture register
-  loads those reads, but the lane only uses the word that arrives exactly
-  ``HIST_LATENCY`` cycles after its own read. Sign-off sets this kind aside as
-  an unused read when its analysis finishes, which it did in one draw and not
-  in the next.
+* ``xf_more`` never reset (sequencer, release 1.1's draw): it is read only
+  in the transform phase, and the only way into that phase sets it.
+* the enable of history memory 1's transport stage stuck at 1 (release
+  1.1's draw): the memory then reads every cycle it does not write, and the
+  wrapper's capture register loads those reads, but the lane only uses the
+  word that arrives exactly ``HIST_LATENCY`` cycles after its own read.
+  Sign-off sets this kind aside as an unused read when its analysis
+  finishes, which it did in one draw and not in the next.
+* the reset stage of the history return path stuck at 1 (``gen_return[0]``,
+  release 1.2): the read-valid stages that open the return stage's gate are
+  then not cleared by a core reset, so up to three cycles after a reset the
+  gate can open and the return stage load the memory's output. The lane
+  takes a returned word only with the valid tag of its own read, which the
+  reset clears, so the stale word is never used.
+* ``gold_x1`` never reset (sequencer, release 1.2): the Gold register then
+  keeps running through a core reset. The hop generator leaves its wait
+  state only at an occasion start, which loads ``gold_x1``, or on a
+  repetition's credit, and the gatherer gives no repetition before an
+  occasion start. A miter of the two sequencers with every input free in
+  every cycle (``scripts/mutant_equiv.sh``) finds them different after
+  about 25 s, with ``rep_done`` before any occasion start, which the
+  gatherer cannot produce, so ``make mutant-proofs`` cannot stand in for
+  this one.
 
 The control survivor re-samples ``rep_full`` at every cycle of an update.
 ``rep_full`` only changes with ``rep_done``, which stall 2 keeps out of an
@@ -1566,6 +1586,7 @@ after 12 and 6 minutes, reaches the 40-minute limit on ``pk_in_cand``, and
 finds the transport stage not equivalent, because the memory's pins are among
 what it compares. We have no test that can catch any of the five, and the
 check stays open at 25 of 30 in the pending list as a fault of the command.
+The same holds for the five survivors of release 1.2's draw.
 
 ``make mutant-proofs`` stands in for the two proofs that the command cuts
 short. It applies each mutant to a copy of the sequencer as a patch
