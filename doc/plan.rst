@@ -618,6 +618,36 @@ release 1.0's count:
 The count leaves 425 cells under the ceiling, so the review
 table's R15 keeps the size ratio at 1.0.
 
+Release 1.2's gates take cells out as well, because a register whose
+gate's enable is its exact load condition needs no hold multiplexer. Each
+figure below is sign-off's count of the synthesized netlist of release
+1.1's RTL with that group of changes put in, less release 1.1's count:
+
+.. list-table:: Logic cells of the release 1.2 gating
+   :header-rows: 1
+
+   * - function
+     - gates
+     - cells
+   * - sequencer, register map and report FIFO: 20 gates (each a
+       ``sg13g2_slgcp_1`` with its enable logic) over 1,281 registers, with
+       about 1,700 hold multiplexers gone
+     - 20
+     - -2,127
+   * - gatherer pipeline, peak detector, SRAM read captures and return
+       stages: 10 gates over 1,676 registers, the return stages' read valid
+       stages and their reset stages
+     - 10
+     - -292
+   * - both, sign-off's count of the merged RTL (``a75c362``)
+     - 30
+     - 61,388 (63,575 in release 1.1)
+
+The gates, their enables and the new valid stages are within these
+figures, and the count leaves 2,612 cells under the ceiling, so the review
+table's R15 keeps the size ratio at 1.0. The netlist holds 10,206
+registers (10,201 in release 1.1) and 129 clock gates (99).
+
 Unreachable limits
 ~~~~~~~~~~~~~~~~~~
 
