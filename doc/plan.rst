@@ -644,7 +644,9 @@ figure below is sign-off's count of the synthesized netlist of release
      - 61,388 (63,575 in release 1.1)
 
 The gates, their enables and the new valid stages are within these
-figures, and the count leaves 2,612 cells under the ceiling, so the review
+figures, which do not add up to the merged count because synthesis maps
+the changes together differently. The count leaves 2,612 cells under the
+ceiling, so the review
 table's R15 keeps the size ratio at 1.0. The netlist holds 10,206
 registers (10,201 in release 1.1) and 129 clock gates (99).
 
