@@ -412,7 +412,7 @@ the plan's rules were changed for each before the RTL.
      - bench runs with gaps of 1 to 200 cycles before some beats
        (``startup``, ``core_reset``, ``cfg_reset``, ``both_resets``) on the
        1.2 RTL; no run spaces every beat by idle cycles
-     - open until the 1.2 RTL's bench runs
+     - passes (bench, 16 of 16 on ``a75c362``'s RTL)
    * - G2
      - The register map with the enable "a register write, a request
        taken". The access passes two register stages before it is decoded,
@@ -426,7 +426,7 @@ the plan's rules were changed for each before the RTL.
        register keeps its own load condition inside the gated clock.
      - bench runs ``registers``, ``cfg_reset``, ``core_reset``,
        ``both_resets`` on the 1.2 RTL
-     - open until the 1.2 RTL's bench runs
+     - passes (bench, 16 of 16 on ``a75c362``'s RTL)
    * - G3
      - SRAM clock below a gate. The SRAM tap walk climbs the tree above the
        SRAM's nearest input register and does not stop at a gate, and with
@@ -436,7 +436,8 @@ the plan's rules were changed for each before the RTL.
        would never happen.
      - high
      - The registers that drive SRAM pins stay on the free clock, and the
-       SRAM taps are taken only from nets above every gate.
+       SRAM taps are taken only from nets above every gate, as the tree
+       stage's tap walk already did (it restarts above a gate it meets).
      - the clock tree stage's SRAM tap report; bench ``workload`` on the
        routed netlist (sign-off)
      - open until release 1.2's flow run
@@ -451,7 +452,8 @@ the plan's rules were changed for each before the RTL.
        stays in each register's own load condition, and every enable must
        show 0.7 ns of setup slack at placement.
      - the placement and tree stages' enable slack; sign-off timing
-     - open until release 1.2's flow run
+     - placement: every enable +3.9 ns or more (flow run 041); sign-off
+       open until flow run 042
    * - G5
      - Counters and pulses in a gated group. If the register behind
        ``rep_done`` were gated with the framing, it would stay high after
@@ -462,7 +464,7 @@ the plan's rules were changed for each before the RTL.
        pulses and every register that must return to an idle value outside
        its group's enable stay on the free clock.
      - every bench run with an update; ``occasions``
-     - open until the 1.2 RTL's bench runs
+     - passes (bench, 16 of 16 on ``a75c362``'s RTL)
    * - G6
      - The plan had no power, size or enable figures for release 1.2.
      - low
