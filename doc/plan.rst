@@ -1443,6 +1443,22 @@ each came from a report, and so did every change after it:
        ``angle_pipe`` to ``cos_antenna1``), -0.066 ns at its global route,
        and -0.097 ns under the kit's Liberty 0.1.4: the ROM, the quadrant
        fold and the negation in one cycle
+   * - ``1af5bf6``, after the freeze
+     - load-enable gating of the sequencer (12 gates), the register map (4)
+       and the report FIFO (4), over 1,281 registers, each gate's enable
+       the group's load condition (Load-enable gating)
+     - the power of release 1.1 (flow run 038, Power): free registers
+       (line P10) of the sequencer 6.17 mW, the register map 1.67 mW and the
+       report FIFO 1.61 mW at idle, and the leaf buffers above them (P2)
+   * - ``8f695ec``, after the freeze
+     - load-enable gating of the gatherer's pipeline (1 gate), the peak
+       detector (2), the history and correlation read captures (5) and the
+       two return stages (2), over 1,676 registers; transport stages with
+       a valid-driven gate, and a read valid stage with its own reset stage
+       beside each return stage
+     - the same table: free registers (P10) of the gatherer outside its
+       entries 5.32 mW, the peak detector 3.59 mW, the history wrappers
+       2.66 mW and the correlation and return stages 1.35 mW at idle
 
 From here on the RTL changes only for a finding of a report, a review or a
 failing test, and each such change is added to this table. The changes of
