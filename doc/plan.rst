@@ -760,6 +760,58 @@ stages (1.35 mW). Most of these registers load a few times per candidate or
 per update, yet their clock pins take a full clock every cycle, and so do
 the leaf buffers of P2 above them.
 
+.. list-table:: Registers (P10 and P11) and data logic (P12) by unit, flow run 038 (mW)
+   :header-rows: 1
+
+   * - unit
+     - registers, workload
+     - registers, idle
+     - data logic, workload
+   * - ``nprach_xform``
+     - 7.562
+     - 0.951
+     - 4.346
+   * - ``nprach_gather``
+     - 6.195
+     - 5.321
+     - 0.570
+   * - ``nprach_seq``
+     - 5.154
+     - 6.168
+     - 0.032
+   * - ``nprach_peak``
+     - 3.338
+     - 3.591
+     - 0.065
+   * - history wrappers (4)
+     - 2.291
+     - 2.658
+     - 0.037
+   * - ``nprach_regs``
+     - 1.659
+     - 1.669
+     - 0.000
+   * - ``nprach_report``
+     - 1.445
+     - 1.608
+     - 0.004
+   * - lane
+     - 1.134
+     - 0.436
+     - 1.349
+   * - correlation memory and return stages
+     - 1.091
+     - 1.353
+     - 0.049
+   * - ``nprach_cfg_port``, ``nprach_drift_est``, reset stages
+     - 0.970
+     - 0.875
+     - 0.072
+
+The data logic line also holds 0.053 mW of port buffers, and the register
+outputs' switching (0.786 mW on the workload) and the hold cells
+(0.017 mW) make up the rest of P12.
+
 In the field a repetition of 20 symbols lasts 5.333 ms and brings 1,920
 beats and one update. The field's average is idle power plus the energy of
 one repetition's gathering and update spread over those 5.333 ms:
