@@ -756,7 +756,7 @@ sequencer (6.17 mW), the gatherer outside its entries (5.32 mW), the peak
 detector (3.59 mW), the history wrappers (4 x 0.66 mW), the register map
 (1.67 mW), the report FIFO (1.61 mW), the transform outside its gate
 (0.95 mW), the register port (0.74 mW) and the correlation and return
-stages (1.35 mW). Most of these registers load a few times per candidate or
+stages (1.37 mW). Most of these registers load a few times per candidate or
 per update, yet their clock pins take a full clock every cycle, and so do
 the leaf buffers of P2 above them.
 
@@ -801,11 +801,11 @@ the leaf buffers of P2 above them.
      - 1.349
    * - correlation memory and return stages
      - 1.091
-     - 1.353
+     - 1.365
      - 0.049
    * - ``nprach_cfg_port``, ``nprach_drift_est``, reset stages
-     - 0.970
-     - 0.875
+     - 0.958
+     - 0.863
      - 0.072
 
 The data logic line also holds 0.053 mW of port buffers, and the register
@@ -1510,7 +1510,7 @@ each came from a report, and so did every change after it:
        beside each return stage
      - the same table: free registers (P10) of the gatherer outside its
        entries 5.32 mW, the peak detector 3.59 mW, the history wrappers
-       2.66 mW and the correlation and return stages 1.35 mW at idle
+       2.66 mW and the correlation and return stages 1.37 mW at idle
 
 From here on the RTL changes only for a finding of a report, a review or a
 failing test, and each such change is added to this table. The changes of
