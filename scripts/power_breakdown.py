@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Power of a final database by part, from the per-instance TSV of scripts/power_instances.tcl
-and the classes of scripts/power_classify.tcl (table), and the field's average power from
-the idle, beats and workload tables (field)."""
+"""Power of a database by part, from the per-instance TSV of scripts/power_instances.tcl
+and the classes of scripts/power_classify.tcl (table), the field's average power from
+the idle, beats and workload tables (field), and several breakdowns side by side (compare)."""
 
 import argparse
 import collections
@@ -10,11 +10,18 @@ import math
 import re
 import sys
 
-CLOCK_CLASSES = {"trunk", "tap", "gate_tap", "clock_gate", "tree", "repair", "pad", "dummy_load",
+CLOCK_CLASSES = {"trunk", "tap", "gate_tap", "clock_gate", "tree", "repair", "pad", "sram_pad", "dummy_load",
                  "sram_buffer", "antenna"}
 REPAIR_BUFFER = re.compile(r"^(fanout|wire|input|output|load_slew|max_length|max_cap|rebuffer|split|gate_enable_)\d")
 HOLD_CELL = re.compile(r"^hold\d+$")
 TOLERANCE_MW = 0.01
+
+SECTION_ORDER = ["clock network", "registers on the free clock (internal)", "registers under a clock gate (internal)",
+                 "register outputs (switching)", "data logic", "hold cells", "SRAMs", "physical cells", "leakage",
+                 "groups as sign-off counts them", "total"]
+CLOCK_ORDER = ["trunk", "tap ", "gate tap ", "pads ahead of taps and gates", "SRAM clock buffers", "SRAM feed pads",
+               "clock gates", "pads behind gates", "gated ", "dummy loads", "antenna diodes", "cfg_clk tree",
+               "register clock pins", "SRAM clock pins"]
 
 # The field
 SYMBOL_S = 266.667e-6
@@ -171,6 +178,13 @@ def attribute_units(instances, clock, classes):
     return units
 
 
+def clock_place(item):
+    place = next((index for index, prefix in enumerate(CLOCK_ORDER) if item.startswith(prefix)), None)
+    if place is None:
+        raise Failure(f"clock network part {item!r} of no known kind")
+    return place
+
+
 def table(args):
     classes = args.classes
     power = read_power(args.instances)
@@ -207,9 +221,11 @@ def table(args):
         raise Failure(f"{len(unclocked)} registers not reached from a clock port, {unclocked[0]} first")
 
     lines = collections.OrderedDict()
+    cells = collections.Counter()
 
-    def add(section, item, watts):
+    def add(section, item, watts, count=1):
         lines[(section, item)] = lines.get((section, item), 0.0) + watts * 1e3
+        cells[(section, item)] += count
 
     # Clock network
     moved = collections.Counter()
@@ -221,6 +237,8 @@ def table(args):
             continue
         if driver not in clock:
             raise Failure(f"clock net {net}: driver {driver} not on the clock network")
+        if total == 0 and register_cap + sram_cap == 0 and fields[7] == fields[8] == "0":
+            continue
         if total <= 0 or register_cap + sram_cap > total * (1 + 1e-6):
             raise Failure(f"clock net {net}: pin capacitance {register_cap + sram_cap} against {total} in all")
         switching = power[driver][2]
@@ -232,25 +250,21 @@ def table(args):
         taken = moved[(name, "register clock pins")] + moved[(name, "SRAM clock pins")]
         add("clock network", part, internal + switching - taken)
     add("clock network", "register clock pins (net switching)",
-        sum(value for (name, kind), value in moved.items() if kind == "register clock pins"))
+        sum(value for (name, kind), value in moved.items() if kind == "register clock pins"), len(registers))
     add("clock network", "SRAM clock pins (net switching)",
-        sum(value for (name, kind), value in moved.items() if kind == "SRAM clock pins"))
+        sum(value for (name, kind), value in moved.items() if kind == "SRAM clock pins"),
+        sum(1 for cell, kind, unit in instances.values() if kind == "sram"))
 
     # Registers, logic, hold cells, SRAMs
     units = attribute_units(instances, clock, classes)
-    gated_internal = 0.0
-    free_internal = 0.0
     for name, (cell, kind, unit) in instances.items():
         cell_name, internal, switching, leakage, total = power[name]
         if name in clock:
             continue
         if kind == "register":
-            add("registers (internal)", unit_name(unit), internal)
+            section = "registers under a clock gate (internal)" if registers[name] else "registers on the free clock (internal)"
+            add(section, unit_name(unit), internal)
             add("register outputs (switching)", "all registers", switching)
-            if registers[name]:
-                gated_internal += internal
-            else:
-                free_internal += internal
         elif kind == "sram":
             add("SRAMs", name, internal + switching)
         elif kind == "delay" and HOLD_CELL.match(name):
@@ -261,7 +275,7 @@ def table(args):
             raise Failure(f"{name}: clock gate off the clock network")
         else:
             add("data logic", units[name], internal + switching)
-    add("leakage", "all instances", sum(values[3] for values in power.values()))
+    add("leakage", "all instances", sum(values[3] for values in power.values()), len(power))
 
     tsv_sum = sum(values[4] for values in power.values()) * 1e3
     total = sum(lines.values())
@@ -278,57 +292,56 @@ def table(args):
 
     rows = []
     for (section, item), value in lines.items():
-        rows.append((section, item, "line", value))
+        rows.append((section, item, "line", value, cells[(section, item)]))
     section_totals = collections.Counter()
+    section_cells = collections.Counter()
     for (section, item), value in lines.items():
         section_totals[section] += value
+        if not item.endswith("(net switching)"):
+            section_cells[section] += cells[(section, item)]
     for section in section_totals:
-        rows.append((section, "subtotal", "subtotal", section_totals[section]))
-    rows.append(("registers (internal)", "under a clock gate", "split", gated_internal * 1e3))
-    rows.append(("registers (internal)", "on the free clock", "split", free_internal * 1e3))
+        rows.append((section, "subtotal", "subtotal", section_totals[section], section_cells[section]))
     for group in ("clock network", "sequential", "combinational", "macros"):
-        rows.append(("groups as sign-off counts them", group, "reference", groups[group]))
-    rows.append(("total", "total", "total", total))
+        rows.append(("groups as sign-off counts them", group, "reference", groups[group], ""))
+    rows.append(("total", "total", "total", total, len(power)))
 
-    order = ["clock network", "registers (internal)", "register outputs (switching)", "data logic", "hold cells",
-             "SRAMs", "physical cells", "leakage", "groups as sign-off counts them", "total"]
-    clock_order = ["trunk", "tap ", "gate tap ", "clock gates", "gated ", "balancing pads", "SRAM clock buffers",
-                   "dummy loads", "antenna diodes", "cfg_clk tree", "register clock pins", "SRAM clock pins"]
+    # A database without gated registers still shows their section, so
+    # that the tables of two releases line up.
+    for section in ("registers under a clock gate (internal)", "registers on the free clock (internal)"):
+        if section not in section_totals:
+            rows.append((section, "subtotal", "subtotal", 0.0, 0))
 
     def rank(row):
-        section, item, kind, value = row
+        section, item, kind, value, count = row
         if section == "clock network" and kind == "line":
-            place = next((index for index, prefix in enumerate(clock_order) if item.startswith(prefix)), None)
-            if place is None:
-                raise Failure(f"clock network part {item!r} of no known kind")
-            within = (place, item)
+            within = (clock_place(item), item)
         elif kind == "line":
             within = (0, -value)
         else:
             within = (0, 0)
-        return (order.index(section), {"line": 0, "split": 1, "subtotal": 2}.get(kind, 0), within)
+        return (SECTION_ORDER.index(section), {"line": 0, "subtotal": 2}.get(kind, 0), within)
 
     rows.sort(key=rank)
 
     with open(args.csv, "w", newline="") as output:
         writer = csv.writer(output)
-        writer.writerow(["stimulus", "section", "item", "kind", "mw", "percent"])
-        for section, item, kind, value in rows:
-            writer.writerow([args.name, section, item, kind, f"{value:.4f}", f"{100 * value / total:.2f}"])
+        writer.writerow(["stimulus", "section", "item", "kind", "mw", "percent", "instances"])
+        for section, item, kind, value, count in rows:
+            writer.writerow([args.name, section, item, kind, f"{value:.4f}", f"{100 * value / total:.2f}", count])
 
-    text = [f"Power by part, {args.name} ({args.instances})", "", f"{'':58}{'mW':>9}{'%':>8}"]
+    text = [f"Power by part, {args.name} ({args.instances})", "", f"{'':58}{'cells':>8}{'mW':>9}{'%':>8}"]
     current = None
-    for section, item, kind, value in rows:
+    for section, item, kind, value, count in rows:
         if kind == "total":
             name = "total"
         else:
             if section != current:
                 text.append(section)
                 current = section
-            name = {"subtotal": "  subtotal", "split": f"  of which {item}"}.get(kind, f"  {item}")
+            name = "  subtotal" if kind == "subtotal" else f"  {item}"
         shown = value if abs(value) >= 5e-4 else 0.0
-        text.append(f"{name:58}{shown:9.3f}{100 * shown / total:8.1f}")
-    text.append(f"{'TSV sum':58}{tsv_sum:9.3f}")
+        text.append(f"{name:58}{count:>8}{shown:9.3f}{100 * shown / total:8.1f}")
+    text.append(f"{'TSV sum':66}{tsv_sum:9.3f}")
     with open(args.out, "w") as output:
         output.write("\n".join(text) + "\n")
     print("\n".join(text))
@@ -442,6 +455,102 @@ def field(args):
     with open(args.out, "w") as output:
         output.write("\n".join(text) + "\n")
     print("\n".join(text))
+    if args.csv:
+        with open(args.csv, "w", newline="") as output:
+            writer = csv.writer(output)
+            writer.writerow(["figure", "idle_run", "two_rates"])
+            writer.writerow(["P_idle_mw", f"{idle * 1e3:.4f}", f"{idle * 1e3:.4f}"])
+            writer.writerow(["P_beats_mw", f"{beats * 1e3:.4f}", f"{beats * 1e3:.4f}"])
+            writer.writerow(["P_workload_mw", f"{workload * 1e3:.4f}", f"{workload * 1e3:.4f}"])
+            writer.writerow(["E_beat_nj", f"{beat * 1e9:.4f}", f"{beat2 * 1e9:.4f}"])
+            writer.writerow(["E_update_uj", f"{update * 1e6:.4f}", f"{update2 * 1e6:.4f}"])
+            writer.writerow(["P_field_mw", f"{average * 1e3:.4f}", f"{average2 * 1e3:.4f}"])
+
+
+def read_table(path):
+    """Lines of a table CSV by section and item, in mW"""
+    try:
+        source = open(path, newline="")
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    with source:
+        reader = csv.DictReader(source)
+        if reader.fieldnames is None or not {"section", "item", "kind", "mw"} <= set(reader.fieldnames):
+            raise Failure(f"{path}: header {reader.fieldnames}")
+        lines = collections.OrderedDict()
+        for line, row in enumerate(reader, 2):
+            lines[(row["section"], row["item"], row["kind"])] = (number(path, line, row["mw"]), row.get("instances", ""))
+    if not any(kind == "total" for section, item, kind in lines):
+        raise Failure(f"{path} has no total line")
+    return lines
+
+
+def read_field(path):
+    try:
+        source = open(path, newline="")
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    with source:
+        rows = {row["figure"]: row for row in csv.DictReader(source)}
+    if "P_field_mw" not in rows:
+        raise Failure(f"{path} has no P_field_mw line")
+    return rows
+
+
+def compare(args):
+    columns = []
+    for label, folder in args.column:
+        tables = {run: read_table(f"{folder}/{run}.csv") for run in ("workload", "idle")}
+        columns.append((label, folder, tables, read_field(f"{folder}/field.csv")))
+
+    width = max(11, *(len(label) + 2 for label, folder in args.column))
+    text = ["Power by part side by side, typical corner (mW)", ""]
+    for label, folder, tables, fields in columns:
+        text.append(f"  {label}: {folder}")
+    for run in ("workload", "idle"):
+        keys = []
+        for label, folder, tables, fields in columns:
+            keys += [key for key in tables[run] if key not in keys]
+
+        first = {key: index for index, key in enumerate(keys)}
+
+        def rank(key):
+            section, item, kind = key
+            within = (clock_place(item), item) if section == "clock network" and kind == "line" else (0, "")
+            return (SECTION_ORDER.index(section), {"line": 0, "subtotal": 2}.get(kind, 1), within, first[key])
+
+        keys.sort(key=rank)
+        text += ["", run.capitalize(), f"{'':52}" + "".join(f"{label:>{width}}" for label, *rest in columns)]
+        current = None
+        for section, item, kind in keys:
+            if kind == "total":
+                name = "total"
+            else:
+                if section != current:
+                    text.append(section)
+                    current = section
+                name = "  subtotal" if kind == "subtotal" else f"  {item}"
+            values = []
+            for label, folder, tables, fields in columns:
+                entry = tables[run].get((section, item, kind))
+                shown = None if entry is None else entry[0] if abs(entry[0]) >= 5e-4 else 0.0
+                values.append(f"{'-':>{width}}" if shown is None else f"{shown:{width}.3f}")
+            text.append(f"{name:52}" + "".join(values))
+
+    text += ["", "Summary", f"{'':52}" + "".join(f"{label:>{width}}" for label, *rest in columns)]
+    summary = [("clock network, workload", "workload", ("clock network", "subtotal", "subtotal")),
+               ("total, workload", "workload", ("total", "total", "total")),
+               ("clock network, idle", "idle", ("clock network", "subtotal", "subtotal")),
+               ("total, idle", "idle", ("total", "total", "total"))]
+    for name, run, key in summary:
+        text.append(f"{name:52}" + "".join(f"{tables[run][key][0]:{width}.3f}" for label, folder, tables, fields in columns))
+    for name, method in (("field average, beat energy from the idle run", "idle_run"),
+                         ("field average, beat energy from two rates", "two_rates")):
+        text.append(f"{name:52}" + "".join(f"{number(label, 0, fields['P_field_mw'][method]):{width}.3f}"
+                                           for label, folder, tables, fields in columns))
+    with open(args.out, "w") as output:
+        output.write("\n".join(text) + "\n")
+    print("\n".join(text))
 
 
 def main():
@@ -460,9 +569,14 @@ def main():
     field_parser.add_argument("--workload", required=True)
     field_parser.add_argument("--runs", required=True)
     field_parser.add_argument("--out", required=True)
+    field_parser.add_argument("--csv")
+    compare_parser = commands.add_parser("compare")
+    compare_parser.add_argument("--column", nargs=2, action="append", required=True, metavar=("LABEL", "FOLDER"),
+                                help="a label and a power-breakdown output folder")
+    compare_parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        table(args) if args.command == "table" else field(args)
+        {"table": table, "field": field, "compare": compare}[args.command](args)
     except Failure as failure:
         print(f"power_breakdown: FAIL {failure}")
         sys.exit(1)

@@ -1,4 +1,4 @@
-# Clock network, register clocks and signal nets of a final database, for scripts/power_breakdown.py
+# Clock network, register clocks and signal nets of a database, for scripts/power_breakdown.py
 
 source $::env(PROJECT_DIR)/scripts/power_views.tcl
 set out $::env(POWER_CLASSES)
@@ -68,15 +68,18 @@ proc pin_cap {master pin} {
 # Each net carries the part of the network that drives it and the name of
 # the root net of its tree, which the tree builder puts into the names of
 # its buffers (clkbuf_*_clk_tap_lane_net). Buffers take their part from
-# their names, tree and repair buffers from the net that feeds them.
+# their names, tree and repair buffers from the net that feeds them. A
+# balancing pad counts by where it stands: ahead of a tap or gate it
+# toggles on every edge, behind a gate only while the gate is open.
 set repair_patterns {wire* fanout* load_slew* max_length* max_cap* rebuffer* split* clkfanout_* eco_clock_* eco_skew_* input* output*}
 set errors {}
+set dead {}
 set clock_rows {}
 set net_rows {}
 set register_rows {}
 set visited [dict create]
 
-proc buffer_part {name context root} {
+proc buffer_part {name context root gate} {
   global repair_patterns errors
   switch -regexp -matchvar match -- $name {
     {^clk_trunk_[0-9]+$} { return [list trunk trunk $root] }
@@ -84,7 +87,11 @@ proc buffer_part {name context root} {
     {^clk_tap_gates_(.+)$} { return [list gate_tap "gate tap [lindex $match 1]" $root] }
     {^clk_gates_(.+?)(_up)*_[0-9]+$} { return [list gate_tap "gate tap [lindex $match 1]" $root] }
     {^clk_tap_(.+)$} { return [list tap "tap [lindex $match 1]" "clk_tap_[lindex $match 1]_net"] }
-    {^clk_pad_[0-9]+$} { return [list pad "balancing pads" $root] }
+    {^clk_pad_[0-9]+$} {
+      if {$gate ne ""} { return [list pad "pads behind gates" $root] }
+      return [list pad "pads ahead of taps and gates" $root]
+    }
+    {^sram_pad_[0-9]+$} { return [list sram_pad "SRAM feed pads" $root] }
     {^clkload[0-9]+$} { return [list dummy_load "dummy loads" $root] }
     {^sram_clkbuf_.+$} { return [list sram_buffer "SRAM clock buffers" $root] }
     {^clkbuf_.+$} {
@@ -102,7 +109,7 @@ proc buffer_part {name context root} {
 }
 
 proc walk {port} {
-  global block errors clock_rows net_rows register_rows visited
+  global block errors dead clock_rows net_rows register_rows visited
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     lappend errors "port $port has no net"
@@ -148,7 +155,7 @@ proc walk {port} {
         }
         lappend stack [list [$output getNet] $name "gated $unit" [plain [[$output getNet] getName]] $name $clock]
       } elseif {$kind eq "buffer" && $pin eq "A"} {
-        lassign [buffer_part $name $context $root] class part tree_root
+        lassign [buffer_part $name $context $root $gate] class part tree_root
         lappend clock_rows [list $name $master $class $part $clock]
         set output [output_of $inst]
         if {$class eq "dummy_load"} {
@@ -161,7 +168,7 @@ proc walk {port} {
           lappend errors "$name: clock buffer without an output net"
           continue
         }
-        set next [expr {$class in {tree repair} ? $context : $part}]
+        set next [expr {$class in {tree repair pad sram_pad} ? $context : $part}]
         lappend stack [list [$output getNet] $name $next $tree_root $gate $clock]
       } elseif {$kind eq "physical" && [string match sg13g2_antenna* $master]} {
         lappend clock_rows [list $name $master antenna "antenna diodes" $clock]
@@ -176,6 +183,9 @@ proc walk {port} {
       continue
     }
     set total [$sta_net capacitance [sta::cmd_scene] max]
+    if {![llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]] && ![llength [$net getBTerms]]} {
+      lappend dead "$driver drives $net_name, which has no load"
+    }
     lappend net_rows [list $net_name $driver $context $clock $total $register_cap $sram_cap $registers $srams]
   }
 }
@@ -234,6 +244,10 @@ foreach bterm [$block getBTerms] {
 close $file
 
 puts "power_classify: [llength $clock_rows] clock-network instances and SRAM pins, [llength $net_rows] clock nets, [llength $register_rows] register clock pins"
+
+# Buffers left without loads still toggle and count in their part, so they
+# are listed and do not stop the run.
+foreach line $dead { puts "power_classify note: $line" }
 if {[llength $errors]} {
   foreach error [lrange $errors 0 49] { puts "power_classify error: $error" }
   error "power_classify: [llength $errors] instances or pins on the clock network fit no class"

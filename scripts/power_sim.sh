@@ -1,9 +1,10 @@
 #!/bin/bash
-# Gate-level runs of a final netlist with SAIF of the workload, idle and beats windows: power_sim.sh NETLIST OUT_DIR
+# Gate-level runs of a netlist with SAIF of the workload, idle and beats windows: power_sim.sh NETLIST OUT_DIR [whole]
 set -euo pipefail
 
 netlist=$1
 out=$2
+mode=${3:-all}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 test -f "$netlist" || { echo "power_sim: no netlist $netlist"; exit 1; }
@@ -41,6 +42,27 @@ verilate() {
   }
 }
 traced="--trace-saif --trace-underscore scripts/power_trace.vlt"
+
+# The window runs stop at the window's end, so the register reads after it
+# are checked in a whole run of each test without SAIF.
+whole_runs() {
+  for test in idle beats; do
+    "$out/stimulus/Vnprach_power_top" +test=$test > "$out/$test.whole.log" 2>&1 || true
+    grep -q "^BENCH PASS" "$out/$test.whole.log" || {
+      grep -E "BENCH FAIL" "$out/$test.whole.log" || tail -3 "$out/$test.whole.log"
+      fail "the $test stimulus failed on the netlist"
+    }
+  done
+  step "idle and beats stimulus whole, with the register reads after the window"
+}
+
+# The whole runs alone, for the check's own test
+if [ "$mode" = whole ]; then
+  verilate stimulus -DBENCH=nprach_idle_tb $traced tb/nprach_idle_tb.sv
+  step "idle stimulus built"
+  whole_runs
+  exit 0
+fi
 
 # Workload
 # Verilator 5.046 stops with an internal error (V3Localize, "AstVarRef not
@@ -102,6 +124,7 @@ for run in idle:idle:389 beats:beats:389 beats_half:beats:778; do
   fi
 done
 step "idle and beats windows"
+whole_runs
 
 # Workload figures
 [[ $replay =~ ^REPLAY\ [0-9]+\ lines,\ end\ ([0-9]+)\ ps,\ ([0-9]+)\ beats,\ ([0-9]+)\ report\ beats$ ]] ||

@@ -3,7 +3,7 @@
 
 tsv drops the line of clk_trunk_0 from an instance TSV. saif drops every
 eighth instance from a pin-level SAIF, which leaves about an eighth of the
-pins without activity.
+pins without activity. csv drops the total line from a table's CSV.
 """
 
 import re
@@ -38,6 +38,10 @@ elif kind == "saif":
             depth -= 1
     if count < 1000:
         sys.exit(f"power_bad: only {count} instances at the design's level")
+elif kind == "csv":
+    kept = [line for line in lines if ",total,total,total," not in line]
+    if len(kept) != len(lines) - 1:
+        sys.exit("power_bad: no single total line")
 else:
     sys.exit(f"power_bad: unknown kind {kind}")
 

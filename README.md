@@ -85,8 +85,9 @@ own checks. The release notes (Mammoth-NPRACH release notes) list what each
 release holds and what changed. The integration notes (Mammoth-NPRACH
 integration) give the outline, pins, power grid, clocks, resets and scan for
 the chip team, the power breakdown (Mammoth-NPRACH power) gives the
-power of run 038 by part and the field's average, and `runs/` holds the
-record of every flow run.
+power of run 038 by part and the field's average, with release 1.2's gated
+trial beside release 1.1 at global route, and `runs/` holds the record of
+every flow run.
 
 ## Building and testing
 
@@ -103,7 +104,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and `patch`.
 | `make views-check` | every port on its edge, the abstract's obstruction and symmetry, the hand-off set timed alone against the final stage, and the timing models against the routed block |
 | `make kit-liberty` | a probe: the final database timed with the kit's cell Liberty 0.1.4 and the flow's 0.1.3 |
 | `make checks`, `make checks-bad` | the own checks, and each of them on its spoiled input |
-| `make power-breakdown`, `make power-breakdown-bad` | the final database's power by part under the workload and the idle and beats stimulus, with the field's average, in `build/power/`; and each of its checks on a spoiled input |
+| `make power-breakdown`, `make power-breakdown-bad` | the final database's power by part under the workload and the idle and beats stimulus, with the field's average, in `build/power/` (with `POWER_SPEF=` empty, a global-route database's, on its own routes and netlist); and each of its checks on a spoiled input |
+| `make power-compare` | the tables of several power-breakdown folders side by side (`POWER_COMPARE="label=folder ..."`) |
 | `make bench-rounding-bad` | each one-unit change of a rounding constant in the lane, the transform and the gatherer (`tests/cases/rounding_bad/`) on a copy of the sources, passing only when the bench fails every copy; outside `make test` |
 
 Results go to `build/`, which is not part of the repository.
