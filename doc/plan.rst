@@ -684,9 +684,9 @@ their own.
      - workload
      - idle
    * - P1
-     - clock trunk
-     - 0.433
-     - 0.433
+     - clock trunk, with seven repair buffers in pad chains
+     - 0.651
+     - 0.651
    * - P2
      - region taps and their trees (5 taps)
      - 17.522
@@ -705,8 +705,8 @@ their own.
      - 0.000
    * - P6
      - balancing pads (217 ``buf_16``, 138 of them ahead of gates)
-     - 5.416
-     - 5.416
+     - 5.198
+     - 5.198
    * - P7
      - dummy loads of the tree builder (961)
      - 2.885
