@@ -406,3 +406,34 @@ WNS, TNS and hold are sign-off's own.
      - 0
      - 1,971,473
      - release run of 1.1, the databases up to detailed routing equal to run 037's: the gatherer's read -0.529 ns routed before the ECO stage, +0.266 ns after its full round on the 1.2 ns transition limit, no useful skew; worst clock-path pin 0.238 ns; kit Liberty 0.1.4 met at every corner (+0.156 ns setup); SIGNOFF OPEN with 28 passed and only the mutant check open
+
+   * - 039
+     - ``a75c362`` (ECO stage only, on run 038's routed database), 4 threads
+     - ECO stage
+     - +0.199
+     - 0
+     - +0.051
+     - not read
+     - 0
+     - not read
+     - WNS and hold from the ECO stage, not from sign-off. The full round extracts again between its slew repair and its setup repair: the setup repair reads +0.196 ns on extracted parasitics (+0.155 ns on wire-load models before) and has nothing to mend; the stage ends 0.03 ns below run 038
+   * - 040
+     - ``a7c8c5b`` (tree stage and global route on run 038's placed database), 4 threads
+     - global route
+     - -0.155
+     - -0.551
+     - -0.017
+     - 0
+     - not run
+     - not read
+     - a gate's balancing pads behind it in ``buf_8``, no dummy loads: clock network 35.69 to 28.20 mW (estimate); the global route's worst path lost the 0.09 ns that run 038's early history tap gave it
+   * - 041
+     - ``4a62559``, then ``c8a1d01``, clean clone, 8 threads
+     - global route
+     - +0.011
+     - 0
+     - -0.044
+     - 0
+     - not run
+     - 1,939,458
+     - the gated RTL of release 1.2 (30 new gates over 2,957 registers): with the entry gates on the gather region's gate tap 559 pads stood behind them and setup read -1.353 ns; with a gate tap of their own, 228 pads behind gates and +0.011 ns. Power at global route: 51.08 mW on the workload and 17.62 mW at idle, against 78.66 and 55.16 mW for release 1.1 at its global route
