@@ -22,8 +22,11 @@ design-plan text) was pulled in and `make signoff` started
 again, which ran the ECO stage and all after it anew. A
 release is rebuilt with `git checkout` of its commit and `make signoff` in a
 clean clone beside the locked limits; release 1.0 is `b2dcdae` (flow run
-035). Every figure below comes from run 038, and the commits after
-`99a1692` change no input of the flow stages. The release notes
+035). Every figure in the first table below comes from run 038. The
+commits since release 1.1 hold release 1.2's power work (load-enable
+clock gating, balancing pads behind the gates, an extraction between the
+ECO stage's repairs), whose first release run, flow run 042, built
+`a75c362` and makes no release yet (see Release 1.2 below). The release notes
 (Mammoth-NPRACH release notes) list what each release holds and why it
 changed.
 
@@ -47,6 +50,38 @@ changed.
 | mutants | 26 of 30 | **25 of 30, open** | 038 |
 | kit cell Liberty 0.1.4 (probe) | met at every corner | setup +0.156 ns slow, hold +0.011 ns fast, both modes | 038, `make kit-liberty` |
 | hand-off set timed alone against the block | within 2% of the period or 5 ps | all 48 figures of both modes agree to the picosecond; models within 39 ps on `clk` and 61 ps on `cfg_clk`; abstract with 0 faults on six layers | 038, `make views-check` |
+
+## Release 1.2
+
+Release 1.2 recovers power. Thirty new clock gates take 2,957 registers
+off the free clock, each gate's enable being its registers' own load
+condition, a gate's balancing pads stand behind it, and the tree has no
+dummy loads. Flow run 042 (`make signoff` in a clean clone of `a75c362`,
+beside the locked limits and testbench, uninterrupted) ended SIGNOFF OPEN
+with 28 passed and only the mutant check open, and every own check passed.
+
+| target | specification | run 038 (1.1) | run 042 |
+|---|---|---|---|
+| power on the workload, typical corner (sign-off) | at most 64.75 mW | 76.18 mW | 49.36 mW |
+| clock network on the workload (sign-off) | at most 26.10 mW | 34.80 mW | 19.24 mW |
+| idle power (`make power-breakdown`) | at most half of 1.1's | 54.43 mW | 17.36 mW (32%) |
+| field average (`make power-breakdown`) | reported | 54.92 mW | 18.06 mW |
+| setup at sign-off, slow corner | +0.1 ns with no useful-skew buffer | +0.230 ns, none | **+0.123 ns with 2 useful-skew buffers, missed** |
+| hold, fast corner, both modes | met | +0.050 ns | +0.050 ns |
+| kit cell Liberty 0.1.4 | met at every corner | +0.156 / +0.011 ns | +0.055 / +0.018 ns |
+| routed setup before the ECO stage | a miss under 0.1 ns | -0.529 ns | -0.126 ns, missed |
+| global-route estimate's miss | 0.15 ns | 0.549 ns | 0.137 ns |
+| clock-path transition / clock-pin slew | 0.3 ns / 150 ps | 0.238 ns / 103.4 ps | 0.231 ns / 106.2 ps |
+| size | 64,000 logic cells | 63,575 | 61,388 |
+| mutants | 26 of 30 | 25 of 30 | **25 of 30, open** |
+
+The run makes no release because its ECO stage added two clock buffers
+for useful skew (on the gatherer's read and the register decode) to reach
++0.1 ns. Run 043 repaired setup by sizing in their place on run 042's
+routed database, and the read swung between +0.18 ns on the resizer's
+estimate and about 0 ns once routed and extracted, so that is open for
+the next release run. Run records 039 to 043 and the design plan's Power
+section give the figures and their causes.
 
 ## Closed and open
 
