@@ -437,3 +437,13 @@ WNS, TNS and hold are sign-off's own.
      - not run
      - 1,939,458
      - the gated RTL of release 1.2 (30 new gates over 2,957 registers): with the entry gates on the gather region's gate tap 559 pads stood behind them and setup read -1.353 ns; with a gate tap of their own, 228 pads behind gates and +0.011 ns. Power at global route: 51.08 mW on the workload and 17.62 mW at idle, against 78.66 and 55.16 mW for release 1.1 at its global route
+   * - 042
+     - ``a75c362``, clean clone beside the locked limits and testbench, empty build folder, 8 threads
+     - sign-off, first release run for 1.2
+     - +0.123
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,942,283
+     - release 1.2's gating, pads behind gates and ECO extraction: workload power 49.36 mW (clock network 19.24 mW) against 76.18 mW, idle 17.36 mW against 54.43 mW; routed -0.126 ns before the ECO stage; two clock buffers for useful skew (gatherer read, register decode) to reach +0.1 ns, so no release; SIGNOFF OPEN with only the mutant check open
