@@ -440,7 +440,8 @@ the plan's rules were changed for each before the RTL.
        stage's tap walk already did (it restarts above a gate it meets).
      - the clock tree stage's SRAM tap report; bench ``workload`` on the
        routed netlist (sign-off)
-     - open until release 1.2's flow run
+     - passes (sign-off's gate simulation of flow run 042's routed
+       netlist, 24 of 24)
    * - G4
      - New enables are new paths into gate latches, which lose the latch
        setup and the gate's lead (0.8 to 1.5 ns against a D pin) and which
@@ -452,8 +453,8 @@ the plan's rules were changed for each before the RTL.
        stays in each register's own load condition, and every enable must
        show 0.7 ns of setup slack at placement.
      - the placement and tree stages' enable slack; sign-off timing
-     - placement: every enable +3.9 ns or more (flow run 041); sign-off
-       open until flow run 042
+     - passes: every enable +3.9 ns or more at placement (flow run 041),
+       sign-off slack met in both modes at every corner (flow run 042)
    * - G5
      - Counters and pulses in a gated group. If the register behind
        ``rep_done`` were gated with the framing, it would stay high after
@@ -471,8 +472,10 @@ the plan's rules were changed for each before the RTL.
      - The plan's Power section gives the breakdown of release 1.1 and,
        after the flow run, of release 1.2; the size table gives the gates
        and enables.
-     - release 1.2's flow run
-     - open
+     - the design plan's Power section (flow run 038) and size table, run
+       042's record
+     - passes (flow run 042: 49.36 mW on the workload, 17.36 mW at idle,
+       61,388 logic cells)
 
 Cases that passed as planned: the snapshot, hop generator, lane word buffer,
 transform words and state write-back each load on their own registered
