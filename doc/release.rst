@@ -25,7 +25,64 @@ with ``make signoff``.
      - SIGNOFF OPEN, mutant check open
 
 Flow run 036, the first release run for 1.1, built ``1e79f81`` and ended in
-SIGNOFF FAIL (slack, -0.063 ns); no release was made from it.
+SIGNOFF FAIL (slack, -0.063 ns); no release was made from it. Flow run 042,
+the first release run for 1.2, built ``a75c362`` and ended in SIGNOFF OPEN
+with only the mutant check open, but its ECO stage used two clock buffers
+for useful skew, which release 1.2 must not need, so no release was made
+from it either.
+
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 recovers power at its causes with the function bit-exact.
+Every change below was made for a line of the power table of release 1.1
+(design plan, Power), and flow run 042 shows what each gave.
+
+.. list-table:: Changes for release 1.2 and the lines that gave their reasons
+   :header-rows: 1
+
+   * - change
+     - commits
+     - reason (design plan, Power, flow run 038)
+     - result in flow run 042
+   * - load-enable gating: 30 gates, each enabled by its registers' own
+       load condition, over 2,957 registers of the sequencer, register
+       map, report FIFO, gatherer pipeline, peak detector, read captures
+       and return stages, after a review of the scheme (G1 to G6)
+     - ``1af5bf6``, ``8f695ec``
+     - P10, free registers: 22.2 mW on the workload, 24.6 mW at idle, and
+       the leaf buffers above them in P2
+     - free registers 6.4 mW on the workload, 6.8 mW at idle; region tap
+       trees 17.5 to 4.9 mW; 2,187 fewer logic cells
+   * - a gate's balancing pads between the gate and its root, in ``buf_8``
+     - ``a7c8c5b``
+     - P6, 138 of the 217 ``buf_16`` pads toggling ahead of gates that are
+       mostly closed
+     - pads 5.20 to 2.37 mW with 228 behind gates at 0.03 mW
+   * - no dummy loads in the tree
+     - ``a7c8c5b``
+     - P7, 961 dummy loads, 2.9 mW
+     - none
+   * - the gatherer's entry gates on a gate tap of their own
+     - ``c8a1d01``
+     - P6 again: with the region's later gates on their tap, the entries
+       took 559 pads (flow run 041)
+     - 317 pads in all
+   * - an extraction between the ECO stage's slew repair and setup repair
+     - ``a75c362``
+     - a weakness of release 1.1 (the setup repair timed changed nets on
+       wire-load models)
+     - the setup repair saw -0.005 ns extracted and mended it
+
+Sign-off's power on the workload fell from 76.18 to 49.36 mW, and its clock
+network from 34.80 to 19.24 mW. At idle the block draws 17.36 mW against
+54.43 mW, and in the field 18.06 mW against 54.92 mW. Before the ECO stage
+the routed design misses by 0.126 ns (0.529 ns in release 1.1), and the
+global-route estimate misses that by 0.137 ns (0.549 ns). Still open: the
+ECO stage reaches +0.1 ns only with useful skew on the gatherer's read and
+the register decode (sign-off +0.123 ns), and its patch rounds' sizing in
+place of useful skew (flow run 043) swung the read between the resizer's
+estimate and the extraction.
 
 Release 1.1
 -----------
