@@ -32,6 +32,20 @@ The routed design before the ECO stage still misses setup by 0.529 ns on
 the gatherer's read, which the global-route estimate does not foresee
 (Open items below).
 
+Release 1.2 is in progress. Its first release run, flow run 042, built
+``a75c362`` with ``make signoff`` in a clean clone beside the locked limits
+and testbench, uninterrupted, and ended in SIGNOFF OPEN with 28 checks
+passed and only the mutant check open (25 of 30 on the gated RTL, with two
+new survivors beside new gates, design plan, Surviving mutants). Every own
+check passed and failed on its spoiled input, and ``make kit-liberty`` met
+at every corner (+0.055 ns setup, +0.018 ns hold). Power on the workload is
+49.36 mW with 19.24 mW in the clock network, and ``make power-breakdown``
+reads 17.36 mW at idle. Setup at sign-off is +0.123 ns, but the ECO stage
+reached it with two clock buffers for useful skew, which release 1.2 must
+not need, so no release was made from the run. Flow run 043 repaired setup
+by sizing in place of useful skew on run 042's routed database, and the
+gatherer's read swung between the resizer's estimate and the extraction.
+
 Source of the figures
 ---------------------
 
@@ -39,8 +53,9 @@ The RTL was frozen at ``83f9270`` and has changed since only for reports
 (design plan, RTL freeze). Unless a row says otherwise, every figure below
 comes from flow run 038, whose record is in ``runs/``. That run was ``make
 signoff NUM_CORES=8 SIGNOFF_CORES=8`` as above, with extracted parasitics
-and propagated clocks. The commits after ``99a1692`` change no input of the
-flow stages.
+and propagated clocks. The commits after ``99a1692`` change no input of
+the flow stages up to ``1d873f0``; those after it hold release 1.2's work,
+whose figures are those of flow run 042 above.
 
 Targets and results
 -------------------
