@@ -86,8 +86,9 @@ section give the figures and their causes.
 ## Closed and open
 
 The specification, the review table, the bit-exact model, the RTL (frozen at
-`83f9270` and changed since only for reports, as the design plan's RTL
-freeze lists) and the testbench are closed. The flow from synthesis to GDS
+`83f9270` and changed since only for reports and, for release 1.2, for the
+power breakdown, as the design plan's RTL freeze lists) and the testbench
+are closed. The flow from synthesis to GDS
 with its ECO stage and the hand-off views with their checks are complete.
 On run 038 every one of the project's own checks passes, and each is seen
 to fail on a spoiled input.
@@ -101,16 +102,22 @@ buffer for useful skew (39 in release 1.0), setup at sign-off is +0.230 ns
 
 These items are open:
 
-- the routed design before the ECO stage misses setup by 0.529 ns on the
+- release 1.2: the ECO stage reaches +0.1 ns only with two clock buffers
+  for useful skew (run 042); sizing in their place swung the gatherer's
+  read between the resizer's estimate and the extraction (run 043)
+- release 1.2: the routed design before the ECO stage misses by 0.126 ns
+  (target under 0.1 ns), and the power breakdown's beat energy depends on
+  how OpenSTA weighs flop states (Mammoth-NPRACH power)
+- release 1.1: the routed design before the ECO stage misses setup by 0.529 ns on the
   gatherer's read (target: met, or missed by under 0.1 ns); the ECO stage's
   full round meets it on extracted parasitics (+0.266 ns)
-- the global-route estimate misses that figure by 0.549 ns (target
+- release 1.1: the global-route estimate misses that figure by 0.549 ns (target
   0.15 ns): the read's nets on Metal4 and Metal5 in the crowded middle of
   the corridor carry 10 to 40% more capacitance once routed, from coupling
   that the estimate does not model
-- the mutant check, a fault of the command (retried on signoff 1.6d in
-  this release: the same 25 of 30), with two survivors proved equivalent by
-  `make mutant-proofs`
+- the mutant check, a fault of the command (25 of 30 on release 1.1 and
+  on the gated RTL, each draw with its survivors), with `make
+  mutant-proofs` proving two of release 1.1's survivors equivalent
 - three review cases that no test of the locked bench reaches
 - hold at the ECO stage's margin of 0.05 ns and no more
 
