@@ -15,7 +15,9 @@ Release 1.2 takes most registers off the free clock (Design plan, Load-enable
 gating) and moves the balancing pads behind the gates. On the gated trial's
 global routes it draws 17.6 mW at idle, 51.1 mW on the workload and 18.3 mW
 on average in the field, against 55.2, 78.7 and 55.7 mW for release 1.1 on
-its own global routes (Release 1.2 at global route, below).
+its own global routes (Release 1.2 at global route, below), and on the
+final layout of its first release run (flow run 042) 17.36 mW at idle,
+49.90 mW on the workload and 18.06 mW in the field.
 
 Where the power goes
 --------------------
@@ -128,8 +130,13 @@ its own, are in ``build/power/`` after ``make power-breakdown``.
 Release 1.2 at global route
 ---------------------------
 
-Release 1.2 has no final layout yet, so we compare the two releases at
-global route, on the databases that the global-route stage writes, and
+Release 1.2's first release run, flow run 042, reads 49.90 mW on the
+workload (clock network 19.51 mW), 17.36 mW at idle and 18.06 mW in the
+field on its final layout, against 77.02, 54.43 and 54.92 mW for run 038;
+sign-off's own figure for the workload is 49.36 mW. Its record in
+``runs/`` has the table by part. Before that run we compared the two
+releases at global route, on the databases that the global-route stage
+writes (the gated trial is flow run 041), and
 give release 1.1's final figures beside them to show how far the
 estimate lies from the final extraction. The gated trial has the plan's
 129 gates, the gate taps by region and the pads behind the gates. Both
