@@ -447,3 +447,13 @@ WNS, TNS and hold are sign-off's own.
      - 0
      - 1,942,283
      - release 1.2's gating, pads behind gates and ECO extraction: workload power 49.36 mW (clock network 19.24 mW) against 76.18 mW, idle 17.36 mW against 54.43 mW; routed -0.126 ns before the ECO stage; two clock buffers for useful skew (gatherer read, register decode) to reach +0.1 ns, so no release; SIGNOFF OPEN with only the mutant check open
+   * - 043
+     - ``a75c362`` with the ECO stage's setup repair to +0.1 ns in place of useful skew (trial, not committed), on run 042's routed database, 4 threads
+     - ECO stage
+     - -0.004
+     - not read
+     - +0.030
+     - not read
+     - 0
+     - not read
+     - WNS and hold from the ECO stage's last patch round. Each patch round's pin swap on the gatherer's read read +0.17 to +0.18 ns on the resizer's estimate and -0.004 ns once routed and extracted, so sizing there does not converge and the flow keeps run 042's patch rounds
