@@ -68,3 +68,6 @@ estimate is even more optimistic for it than for the design as a whole.
      - 0
 
 The final stage and sign-off were not run on this database.
+
+.. image:: 043-eco.png
+   :width: 100%
