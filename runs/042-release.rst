@@ -181,6 +181,15 @@ crowded middle of the corridor than the first pass of run 041, and the
 design's routing use fell from 33.16% to 32.32%, so the read's nets
 detoured less.
 
+The register decode fell from +0.945 ns (run 038, routed before the ECO
+stage) to +0.114 ns. Its registers keep their placement midway between the
+west core edge and the correlation memory, but ``reg_rdata`` is now a plain
+register under its gate: the exact enable took out the hold multiplexer
+that sat beside each register, so the read multiplexer's last ``nor2_1``
+drives the long wire to ``reg_rdata[26]`` itself, with 0.97 ns of
+transition at the D pin and 0.556 ns of setup at the slow corner (sign-off
+path, ``access_addr[6]`` to ``reg_rdata[26]``).
+
 The full round's setup repair saw the read at -0.005 ns on extracted
 parasitics and mended it with one resize (+0.076 ns, now limited by the
 register decode), but the hold cells and the routing of the changed nets
