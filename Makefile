@@ -25,9 +25,9 @@ PLACE_INPUTS := $(FLOW)/3_global_place.odb flow/place.tcl flow/place_report.tcl 
   constraints/nprach_func.sdc
 CTS_INPUTS := $(FLOW)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/cts_report.tcl flow/shift_repair.tcl flow/corners.tcl \
   flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc
-GLOBAL_ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/global_route.tcl flow/closure_report.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl \
+GLOBAL_ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/global_route.tcl flow/closure_report.tcl flow/closure_margin.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl \
   constraints/nprach_func.sdc
-ROUTE_INPUTS := $(FLOW)/5_1_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl \
+ROUTE_INPUTS := $(FLOW)/5_1_grt.odb flow/route.tcl flow/closure_margin.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl \
   constraints/nprach_func.sdc
 ECO_INPUTS := $(FLOW)/5_2_route.odb flow/eco.tcl flow/closure_report.tcl flow/eco_patch.tcl flow/eco_round.tcl flow/eco_shift.tcl flow/parasitics.tcl \
   flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/views.tcl flow/estimate_rc.tcl constraints/nprach_func.sdc constraints/nprach_shift.sdc

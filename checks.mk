@@ -13,11 +13,12 @@ OWN_STA = PROJECT_DIR=$(CURDIR) openroad -no_init -no_splash -threads $(NUM_CORE
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad four-state four-state-bad phase-loop phase-loop-bad \
   clock-slew clock-slew-bad clock-report clock-report-bad topmetal2 topmetal2-bad mutant-proofs mutant-proofs-bad \
-  kit-liberty
+  closure-margin-bad kit-liberty
 
 checks: scan-sim four-state phase-loop clock-slew clock-report topmetal2 mutant-proofs
 
-checks-bad: scan-sim-bad four-state-bad phase-loop-bad clock-slew-bad clock-report-bad topmetal2-bad mutant-proofs-bad
+checks-bad: scan-sim-bad four-state-bad phase-loop-bad clock-slew-bad clock-report-bad topmetal2-bad mutant-proofs-bad \
+  closure-margin-bad
 
 # Scan shift
 scan-sim:
@@ -119,6 +120,12 @@ topmetal2-bad:
 	fi
 	grep "shapes on 134/0" $(CHECKS)/topmetal2_bad/topmetal2.log
 	grep "TM2.bR: 5 wide parts, 2 places" $(CHECKS)/topmetal2_bad/topmetal2.log
+
+# Guard of the flow's closure margins (flow/closure_margin.tcl)
+# tests/cases/closure_margin_bad.tcl puts the margins on the registers' Q
+# pins, where they time nothing; the guard must stop the script.
+closure-margin-bad:
+	BAD_IN=$(CLOCK_DB) $(OWN_STA) tests/cases/closure_margin_bad.tcl
 
 # Sequencer mutants
 # Sign-off's mutant check stops each of its equivalence proofs at 20 s of

@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/views.tcl
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/closure_report.tcl
+source $::env(PROJECT_DIR)/flow/closure_margin.tcl
 set out $::env(FLOW_OUT)
 
 read_corners
@@ -55,8 +56,13 @@ set data_slew_limit 1.2
 set_max_transition $data_slew_limit [current_design]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 10
+# The setup and hold repairs work to the margins of flow/closure_margin.tcl
+# on the groups whose estimate is optimistic, so that the hold cells keep
+# them too.
+closure_margins_set
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+closure_margins_clear
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing

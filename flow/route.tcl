@@ -3,6 +3,7 @@
 source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/views.tcl
 source $::env(PROJECT_DIR)/flow/corners.tcl
+source $::env(PROJECT_DIR)/flow/closure_margin.tcl
 set out $::env(FLOW_OUT)
 
 read_corners
@@ -33,13 +34,15 @@ if {![grt::have_routes]} {
 # printed and the entry check below judges the unrepaired routes.
 # The fill goes first, so that larger cells find room, and comes back after.
 # It goes before the parasitics are estimated, or the resizer stops on them
-# (EST-0104).
+# (EST-0104). The sizing works to the margins of flow/closure_margin.tcl.
 remove_fillers
 estimate_parasitics -global_routing
+closure_margins_set
 if {[catch {repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap} message]} {
   puts "route: sizing stopped: $message"
 }
+closure_margins_clear
 detailed_placement
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
