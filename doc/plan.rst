@@ -1322,6 +1322,30 @@ still come out worse than estimated (flow run 036: the gatherer's read,
 against -0.529 ns on the same netlist, with up to 40% more capacitance on
 the read's Metal4 and Metal5 nets).
 
+For release 1.2 the global-route stage's repairs, and the route stage's
+sizing, ask two groups for more slack than the rest
+(``flow/closure_margin.tcl``): 1.20 ns more on the gatherer's read and
+0.45 ns more on the register decode, as a setup uncertainty on their
+capture registers' clock pins that is set for the repairs alone and taken
+off before any figure is reported. Sign-off and the hand-off constraints
+never see it. The sizes come from flow run 042, where the read met by
+0.724 ns after the global-route repair and missed by 0.126 ns routed
+(0.85 ns optimistic: on the routed database's own guides the estimate
+still read +0.406 ns, from 20 to 45% more capacitance on the read's
+Metal4 and Metal5 nets, and the antenna repair rerouted them after the
+repair), and the decode fell from +0.256 to +0.114 ns. Flow run 044 tried
+two sizes on run 042's clock tree database. With 0.90 and 0.30 ns the
+global route after the repair put the read back to +0.289 ns, and the
+routed design met by +0.124 ns; with 1.20 and 0.45 ns (12 resized cells,
+2 buffers and 8 pin swaps more than run 042) it met by +0.246 ns before
+the ECO stage, the read by 0.544 ns and the decode by 0.685 ns, and the
+ECO stage ended at +0.144 ns with no clock buffer for useful skew. The larger
+sizes stand, since the read's global routes move by half a nanosecond from
+one global route to the next. A guard stops the stage unless each margin
+moves its group's worst slack by exactly its size, and ``make
+closure-margin-bad`` shows it stopping on margins put on the registers'
+outputs.
+
 Routing only the changed nets and keeping the rest converged too slowly
 with 813 changed nets (about 2,400 violations after seven passes), so the
 slew repair's changes are routed with the whole design again, which takes

@@ -457,3 +457,13 @@ WNS, TNS and hold are sign-off's own.
      - 0
      - not read
      - WNS and hold from the ECO stage's last patch round. Each patch round's pin swap on the gatherer's read read +0.17 to +0.18 ns on the resizer's estimate and -0.004 ns once routed and extracted, so sizing there does not converge and the flow keeps run 042's patch rounds
+   * - 044
+     - ``09fd2cb``'s closure margins in trial copies, on run 042's clock tree database; global route on 4 threads, routing on 8 and 6, ECO stage on 6
+     - ECO stage (trial B); routing (trial A)
+     - +0.144
+     - 0
+     - +0.035
+     - 0
+     - not read
+     - 1,939,543 at global route
+     - setup margins for the global-route repairs on the gatherer's read and the register decode: with 0.90 / 0.30 ns the read's global route moved back to +0.289 ns and the routed design met by +0.124 ns; with 1.20 / 0.45 ns (12 resized cells, 2 buffers, 8 pin swaps) it met by +0.246 ns before the ECO stage (run 042: -0.126 ns), and the ECO stage ended at +0.144 ns with no clock buffer for useful skew. WNS and hold are the ECO stage's
