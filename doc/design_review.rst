@@ -149,7 +149,7 @@ First review
        configuration sets the size ratio to 1.0 and the check holds the
        netlist to 64,000.
      - sign-off ``size``
-     - passes: 61,388 logic cells with release 1.2's 30 new gates, whose exact enables drop the hold multiplexers (synthesis of ``a75c362``, flow runs 041 and 042), so the size ratio stays at 1.0; 63,575 logic cells against the 64,000 ceiling (flow runs 036 and 038, whose changes took cells out or added only buffers, so the size ratio stays at 1.0); 63,966 (flow run 035, with the timing fixes after the freeze); 62,506 (flow run 028); 62,888 once synthesis removes the logic that only the adders' kept nets held (flow runs 024 to 027); 64,353 before (flow runs 018 to 023)
+     - passes: 61,388 logic cells with release 1.2's 30 new gates, whose exact enables drop the hold multiplexers (synthesis of ``a75c362``, flow runs 041, 042 and 045), so the size ratio stays at 1.0; 63,575 logic cells against the 64,000 ceiling (flow runs 036 and 038, whose changes took cells out or added only buffers, so the size ratio stays at 1.0); 63,966 (flow run 035, with the timing fixes after the freeze); 62,506 (flow run 028); 62,888 once synthesis removes the logic that only the adders' kept nets held (flow runs 024 to 027); 64,353 before (flow runs 018 to 023)
 
 Second review
 -------------
@@ -472,10 +472,10 @@ the plan's rules were changed for each before the RTL.
      - The plan's Power section gives the breakdown of release 1.1 and,
        after the flow run, of release 1.2; the size table gives the gates
        and enables.
-     - the design plan's Power section (flow run 038) and size table, run
-       042's record
-     - passes (flow run 042: 49.36 mW on the workload, 17.36 mW at idle,
-       61,388 logic cells)
+     - the design plan's Power section (flow run 038) and size table, the
+       records of runs 042 and 045
+     - passes (flow run 045: 49.37 mW on the workload, 17.35 mW at idle,
+       61,388 logic cells; flow run 042: 49.36 mW, 17.36 mW)
 
 Cases that passed as planned: the snapshot, hop generator, lane word buffer,
 transform words and state write-back each load on their own registered

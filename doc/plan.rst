@@ -639,7 +639,8 @@ figure below is sign-off's count of the synthesized netlist of release
        stages and their reset stages
      - 10
      - -292
-   * - both, sign-off's count of the merged RTL (``a75c362``)
+   * - both, sign-off's count of the merged RTL (``a75c362``; flow runs
+       042 and 045, whose later flow changes add no logic cell)
      - 30
      - 61,388 (63,575 in release 1.1)
 

@@ -16,8 +16,9 @@ gating) and moves the balancing pads behind the gates. On the gated trial's
 global routes it draws 17.6 mW at idle, 51.1 mW on the workload and 18.3 mW
 on average in the field, against 55.2, 78.7 and 55.7 mW for release 1.1 on
 its own global routes (Release 1.2 at global route, below), and on the
-final layout of its first release run (flow run 042) 17.36 mW at idle,
-49.90 mW on the workload and 18.06 mW in the field.
+final layout of its second release run (flow run 045) 17.35 mW at idle,
+49.90 mW on the workload and 18.05 mW in the field (flow run 042, the
+first: 17.36, 49.90 and 18.06 mW).
 
 Where the power goes
 --------------------
@@ -130,14 +131,15 @@ its own, are in ``build/power/`` after ``make power-breakdown``.
 Release 1.2 at global route
 ---------------------------
 
-Release 1.2's first release run, flow run 042, reads 49.90 mW on the
-workload (clock network 19.51 mW), 17.36 mW at idle and 18.06 mW in the
+Release 1.2's second release run, flow run 045, reads 49.90 mW on the
+workload (clock network 19.52 mW), 17.35 mW at idle and 18.05 mW in the
 field on its final layout, against 77.02, 54.43 and 54.92 mW for run 038;
-sign-off's own figure for the workload is 49.36 mW. Its record in
-``runs/`` has the table by part. Before that run we compared the two
-releases at global route, on the databases that the global-route stage
-writes (the gated trial is flow run 041), and
-give release 1.1's final figures beside them to show how far the
+sign-off's own figure for the workload is 49.37 mW. Every part is within
+0.01 mW of the first release run's (flow run 042: 49.90, 17.36 and
+18.06 mW; sign-off 49.36 mW). Both records in ``runs/`` have the table by
+part. Before those runs the two releases were compared at global route, on
+the databases that the global-route stage writes (the gated trial is flow
+run 041), with release 1.1's final figures beside them to show how far the
 estimate lies from the final extraction. The gated trial has the plan's
 129 gates, the gate taps by region and the pads behind the gates. Both
 netlists pass the locked bench's workload (BENCH PASS) and the whole idle

@@ -28,15 +28,29 @@ Flow run 036, the first release run for 1.1, built ``1e79f81`` and ended in
 SIGNOFF FAIL (slack, -0.063 ns); no release was made from it. Flow run 042,
 the first release run for 1.2, built ``a75c362`` and ended in SIGNOFF OPEN
 with only the mutant check open, but its ECO stage used two clock buffers
-for useful skew, which release 1.2 must not need, so no release was made
-from it either.
+for useful skew, which release 1.2 must not need. Flow run 045, the second,
+built ``09fd2cb`` and ended in SIGNOFF OPEN with only the mutant check
+open and no useful skew, but the kit's cell Liberty 0.1.4 misses setup by
+0.008 ns on one path there, and release 1.2 must meet it at every corner.
+No release was made from either.
 
 Release 1.2 (in progress)
 -------------------------
 
-Release 1.2 recovers power at its causes with the function bit-exact.
-Every change below was made for a line of the power table of release 1.1
-(design plan, Power), and flow run 042 shows what each gave.
+Release 1.2 recovers power at its causes with the function bit-exact and
+release 1.1's timing kept. Its second release run, flow run 045, built
+``09fd2cb`` with ``make signoff NUM_CORES=8 SIGNOFF_CORES=8`` in a clean
+clone beside the locked limits and testbench, with an empty build folder,
+in one uninterrupted run, and ended in SIGNOFF OPEN with 28 checks passed
+and only the mutant check open (25 of 30, as in release 1.1). Every own
+check passed and failed on its spoiled input. It meets every power target
+and every kept timing target but one: ``make kit-liberty`` reads -0.008 ns
+at the slow corner in functional mode on the gatherer's select stage
+(``head_data[39]`` to ``select_q_low_1[55]``, +0.128 ns with the flow's
+Liberty 0.1.3), so no release was made from it.
+
+Every power change below was made for a line of the power table of release
+1.1 (design plan, Power), and flow run 045 shows what each gave.
 
 .. list-table:: Changes for release 1.2 and the lines that gave their reasons
    :header-rows: 1
@@ -44,7 +58,7 @@ Every change below was made for a line of the power table of release 1.1
    * - change
      - commits
      - reason (design plan, Power, flow run 038)
-     - result in flow run 042
+     - result in flow run 045
    * - load-enable gating: 30 gates, each enabled by its registers' own
        load condition, over 2,957 registers of the sequencer, register
        map, report FIFO, gatherer pipeline, peak detector, read captures
@@ -58,7 +72,7 @@ Every change below was made for a line of the power table of release 1.1
      - ``a7c8c5b``
      - P6, 138 of the 217 ``buf_16`` pads toggling ahead of gates that are
        mostly closed
-     - pads 5.20 to 2.37 mW with 228 behind gates at 0.03 mW
+     - pads 5.20 to 2.34 mW with 228 behind gates at 0.03 mW
    * - no dummy loads in the tree
      - ``a7c8c5b``
      - P7, 961 dummy loads, 2.9 mW
@@ -68,21 +82,43 @@ Every change below was made for a line of the power table of release 1.1
      - P6 again: with the region's later gates on their tap, the entries
        took 559 pads (flow run 041)
      - 317 pads in all
+
+Two flow changes serve the timing that release 1.1 held, which the gating
+had cost:
+
+.. list-table:: Flow changes for release 1.2's timing
+   :header-rows: 1
+
+   * - change
+     - commit
+     - reason
+     - result in flow run 045
    * - an extraction between the ECO stage's slew repair and setup repair
      - ``a75c362``
-     - a weakness of release 1.1 (the setup repair timed changed nets on
-       wire-load models)
-     - the setup repair saw -0.005 ns extracted and mended it
+     - a weakness of release 1.1: the setup repair timed the nets that the
+       slew repair had changed on wire-load models (flow run 039)
+     - the setup repair saw +0.150 ns extracted and had nothing to mend
+   * - setup margins for the global-route repairs: 1.20 ns on the
+       gatherer's read, 0.45 ns on the register decode
+     - ``09fd2cb``
+     - flow run 042: the read met by 0.724 ns at global route and missed by
+       0.126 ns routed, and the ECO stage met +0.1 ns only with two clock
+       buffers for useful skew (flow runs 043 and 044)
+     - routed +0.246 ns before the ECO stage, no clock buffer for useful
+       skew, sign-off +0.128 ns
 
-Sign-off's power on the workload fell from 76.18 to 49.36 mW, and its clock
-network from 34.80 to 19.24 mW. At idle the block draws 17.36 mW against
-54.43 mW, and in the field 18.06 mW against 54.92 mW. Before the ECO stage
-the routed design misses by 0.126 ns (0.529 ns in release 1.1), and the
-global-route estimate misses that by 0.137 ns (0.549 ns). Still open: the
-ECO stage reaches +0.1 ns only with useful skew on the gatherer's read and
-the register decode (sign-off +0.123 ns), and its patch rounds' sizing in
-place of useful skew (flow run 043) swung the read between the resizer's
-estimate and the extraction.
+Sign-off's power on the workload fell from 76.18 to 49.37 mW, and its
+clock network from 34.80 to 19.25 mW. At idle the block draws 17.35 mW
+against 54.43 mW, and in the field 18.05 mW against 54.92 mW. Before the
+ECO stage the routed design meets by 0.246 ns (release 1.1: a miss of
+0.529 ns). The global-route estimate (+0.011 ns, on the lane) reads the
+routed design 0.235 ns pessimistic, against the target of a 0.15 ns miss
+(release 1.1: 0.549 ns optimistic); on the read alone it is still 0.355 ns
+optimistic, which the margin covers. The worst path at sign-off is now
+the gatherer's select stage, the head beat's tag through the stalls to the
+load enable of the 384 select registers behind seven ``buf_4`` fanout
+buffers in series; it is the one path that misses with the kit's Liberty,
+and a margin on the select registers is the next step.
 
 Release 1.1
 -----------

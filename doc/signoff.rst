@@ -33,18 +33,24 @@ the gatherer's read, which the global-route estimate does not foresee
 (Open items below).
 
 Release 1.2 is in progress. Its first release run, flow run 042, built
-``a75c362`` with ``make signoff`` in a clean clone beside the locked limits
-and testbench, uninterrupted, and ended in SIGNOFF OPEN with 28 checks
-passed and only the mutant check open (25 of 30 on the gated RTL, with two
-new survivors beside new gates, design plan, Surviving mutants). Every own
-check passed and failed on its spoiled input, and ``make kit-liberty`` met
-at every corner (+0.055 ns setup, +0.018 ns hold). Power on the workload is
-49.36 mW with 19.24 mW in the clock network, and ``make power-breakdown``
-reads 17.36 mW at idle. Setup at sign-off is +0.123 ns, but the ECO stage
-reached it with two clock buffers for useful skew, which release 1.2 must
-not need, so no release was made from the run. Flow run 043 repaired setup
-by sizing in place of useful skew on run 042's routed database, and the
-gatherer's read swung between the resizer's estimate and the extraction.
+``a75c362`` and reached +0.123 ns at sign-off only with two clock buffers
+for useful skew, which release 1.2 must not need. Its second, flow run 045,
+built ``09fd2cb`` (the same design with setup margins for the global-route
+repairs on the gatherer's read and the register decode) with ``make
+signoff`` in a clean clone beside the locked limits and testbench,
+uninterrupted, and ended in SIGNOFF OPEN with 28 checks passed and only the
+mutant check open (25 of 30 on the gated RTL, with two new survivors beside
+new gates, design plan, Surviving mutants). Every own check passed and
+failed on its spoiled input. Power on the workload is 49.37 mW with
+19.25 mW in the clock network (targets 64.75 and 26.10 mW), and ``make
+power-breakdown`` reads 17.35 mW at idle (target at most 27.22 mW). Setup
+at sign-off is +0.128 ns with no clock buffer for useful skew, hold
++0.043 ns in both modes, and the routed design meets by 0.246 ns before the
+ECO stage. ``make kit-liberty`` misses setup by 0.008 ns at the slow corner
+on one path, the gatherer's select stage (``head_data[39]`` to
+``select_q_low_1[55]``), and meets at every other corner and mode
+(hold +0.011 ns fast), so no release was made from the run (Open items
+below).
 
 Source of the figures
 ---------------------
@@ -55,7 +61,7 @@ comes from flow run 038, whose record is in ``runs/``. That run was ``make
 signoff NUM_CORES=8 SIGNOFF_CORES=8`` as above, with extracted parasitics
 and propagated clocks. The commits after ``99a1692`` change no input of
 the flow stages up to ``1d873f0``; those after it hold release 1.2's work,
-whose figures are those of flow run 042 above.
+whose figures are those of flow run 045 above (flow inputs of ``09fd2cb``).
 
 Targets and results
 -------------------
@@ -240,6 +246,30 @@ own checks are each seen to fail on a spoiled input.
 
 Open items
 ----------
+
+Release 1.2: the kit's cell Liberty on the gatherer's select stage
+  In flow run 045 ``make kit-liberty`` reads -0.008 ns at the slow corner
+  in functional mode on one endpoint, ``head_data[39]`` to
+  ``select_q_low_1[55]``, which meets by 0.128 ns with the flow's Liberty
+  0.1.3 (sign-off's worst path). The path runs from the head beat's tag
+  through the stalls to the load enable of the 384 select registers, with
+  seven ``buf_4`` fanout buffers in series, and the kit's tables make each
+  of its stages 1 to 3% slower (0.136 ns of slack over the path). Every other
+  corner and mode meets (hold +0.011 ns at the fast corner). Release 1.2
+  must meet the probe at every corner, so no release was made. The next
+  step is a margin on the select registers in ``flow/closure_margin.tcl``,
+  as for the read and the decode.
+
+Release 1.2: global-route estimate against the routed design
+  In flow run 045 the global route reads +0.011 ns (lane paths) and the
+  routed design +0.246 ns before the ECO stage: a miss of 0.235 ns against
+  the target of 0.15 ns, pessimistic. The read's margin (1.20 ns) covers
+  its own optimism, still 0.355 ns (+0.899 ns estimated against +0.544 ns
+  routed); the decode reads 0.305 ns pessimistic.
+
+Release 1.2: hold
+  Hold is +0.043 ns at the fast corner in both modes, under the ECO stage's
+  full-round margin of 0.05 ns; its patch rounds repair to 0.02 ns.
 
 Routed design before the ECO stage
   The gatherer's read misses setup by 0.529 ns on the routed design before

@@ -467,3 +467,13 @@ WNS, TNS and hold are sign-off's own.
      - not read
      - 1,939,543 at global route
      - setup margins for the global-route repairs on the gatherer's read and the register decode: with 0.90 / 0.30 ns the read's global route moved back to +0.289 ns and the routed design met by +0.124 ns; with 1.20 / 0.45 ns (12 resized cells, 2 buffers, 8 pin swaps) it met by +0.246 ns before the ECO stage (run 042: -0.126 ns), and the ECO stage ended at +0.144 ns with no clock buffer for useful skew. WNS and hold are the ECO stage's
+   * - 045
+     - ``09fd2cb``, clean clone beside the locked limits and testbench, empty build folder, 8 threads
+     - sign-off, second release run for 1.2
+     - +0.128
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1,942,054
+     - run 042 with the closure margins of run 044: routed +0.246 ns before the ECO stage, no clock buffer for useful skew, SIGNOFF OPEN with only the mutant check open; workload power 49.37 mW (clock network 19.25 mW), idle 17.35 mW; the kit's cell Liberty 0.1.4 misses by 0.008 ns on the gatherer's select stage at the slow corner, so no release
