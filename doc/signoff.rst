@@ -302,7 +302,9 @@ Mutant check
   ``99a1692``, unchanged since ``1e79f81``, with the same five survivors
   as since ``b9c40cd``, and it is in ``signoff/pending`` as a fault of the
   command. Tried again on signoff 1.6d for release 1.1, alone and in run
-  038, it gave the same draw, verdicts and survivors. All five survivors are
+  038, it gave the same draw, verdicts and survivors. On release 1.2's gated
+RTL, alone (``signoff run --only mutants``) and in runs 042 and 045, it
+reads 25 of 30 and 19 of 20 with the survivors of the pending list's row. All five survivors are
   equivalent at the ports, as the design plan (Surviving mutants) explains,
   so no test can show them. Sign-off stops each proof at a fixed 20 s of
   processor time at any patience, though its help speaks of about a minute
