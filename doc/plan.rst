@@ -1347,6 +1347,16 @@ moves its group's worst slack by exactly its size, and ``make
 closure-margin-bad`` shows it stopping on margins put on the registers'
 outputs.
 
+Run 045, the release run with those two margins, made the gatherer's
+select stage the worst path (the head beat's tag through the stalls to
+the load enable of the 384 select registers, +0.128 ns at sign-off), and
+with the kit's cell Liberty 0.1.4 it missed by 0.008 ns. It read +0.426 ns
+at global route, so the repair left it alone. A third margin of 0.75 ns on
+the select registers makes the repair buffer that enable (flow run 046: 66
+endpoints, 22 buffers); the routed design then meets by 0.267 ns before
+the ECO stage, the stage ends at +0.236 ns, and the kit's Liberty meets
+setup by 0.117 ns.
+
 Routing only the changed nets and keeping the rest converged too slowly
 with 813 changed nets (about 2,400 violations after seven passes), so the
 slew repair's changes are routed with the whole design again, which takes

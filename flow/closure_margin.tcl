@@ -27,6 +27,14 @@
 # 8 pin swaps, the routed design met by +0.246 ns (read +0.544, decode
 # +0.685). The larger margins stand, since the read's global routes move by
 # half a nanosecond from one global route to the next.
+#   gatherer select   the head beat's tag through the stalls to the load
+#                     enable of the 384 select registers: +0.426 ns at
+#                     global route, +0.246 ns routed and +0.128 ns at
+#                     sign-off in run 045, where it was the worst path and
+#                     missed by 0.008 ns with the kit's cell Liberty 0.1.4.
+#                     A margin of 0.30 ns left it above zero at global route
+#                     and changed nothing; 0.75 ns made the repair buffer
+#                     it (run 046).
 
 # The uncertainty goes on this pin of each register
 # (tests/cases/closure_margin_bad.tcl names another, which the check below
@@ -36,6 +44,7 @@ set closure_margin_clock_pin CLK
 set closure_margins {
   "gatherer read"   1.20 {u_gather.acc_?_2*}
   "register decode" 0.45 {u_regs.reg_rdata*}
+  "gatherer select" 0.75 {u_gather.select_?_*_1*}
 }
 
 proc closure_margin_pins {pattern pin} {

@@ -477,3 +477,13 @@ WNS, TNS and hold are sign-off's own.
      - 0
      - 1,942,054
      - run 042 with the closure margins of run 044: routed +0.246 ns before the ECO stage, no clock buffer for useful skew, SIGNOFF OPEN with only the mutant check open; workload power 49.37 mW (clock network 19.25 mW), idle 17.35 mW; the kit's cell Liberty 0.1.4 misses by 0.008 ns on the gatherer's select stage at the slow corner, so no release
+   * - 046
+     - ``09fd2cb`` with a setup margin of 0.75 ns on the gatherer's select registers (committed after the run), trial copy on run 045's clock tree database; routing and ECO stage on 8 threads
+     - ECO stage
+     - +0.236
+     - 0
+     - +0.022
+     - 0
+     - not read
+     - not read
+     - the select stage, run 045's worst path and its one miss with the kit's cell Liberty, gets the global-route repair's attention (66 endpoints, 22 buffers): routed +0.267 ns before the ECO stage, +0.236 ns after it, no useful skew; with the kit's Liberty setup meets by 0.117 ns, but hold reads -0.004 ns at the fast corner, since the patch rounds repair hold to 0.02 ns. WNS and hold are the ECO stage's

@@ -115,7 +115,11 @@ These items are open:
 - release 1.2: the kit's cell Liberty 0.1.4 misses setup by 0.008 ns on
   the gatherer's select stage in run 045 (`head_data[39]` to
   `select_q_low_1[55]`, +0.128 ns with the flow's Liberty), so no release
-  was made; a margin on the select registers is the next step
+  was made. A margin on the select registers (run 046, now in the flow)
+  gives +0.117 ns with the kit's Liberty, but there the kit's hold reads
+  -0.004 ns at the fast corner, because the ECO stage's patch rounds
+  repair hold to 0.02 ns and the kit's tables read hold about 0.03 ns
+  worse; the patch rounds' hold margin is the next change
 - release 1.2: the global-route estimate reads the routed design 0.235 ns
   pessimistic (+0.011 ns on the lane against +0.246 ns routed; target
   0.15 ns), while on the gatherer's read alone it is still 0.355 ns
