@@ -62,6 +62,9 @@ signoff NUM_CORES=8 SIGNOFF_CORES=8`` as above, with extracted parasitics
 and propagated clocks. The commits after ``99a1692`` change no input of
 the flow stages up to ``1d873f0``; those after it hold release 1.2's work,
 whose figures are those of flow run 045 above (flow inputs of ``09fd2cb``).
+The commit after it that adds the select registers' margin
+(``flow/closure_margin.tcl``) has been tried only as flow run 046, from
+the clock tree stage to the ECO stage.
 
 Targets and results
 -------------------

@@ -29,7 +29,10 @@ ECO stage's repairs, setup margins for the global-route repairs). Its
 second release run, flow run 045, built `09fd2cb` and meets every target
 of release 1.2 but one: the kit's cell Liberty 0.1.4 misses setup by
 0.008 ns on one path at the slow corner, so it makes no release yet (see
-Release 1.2 below). The release notes (Mammoth-NPRACH release notes) list
+Release 1.2 below). The commit after it that changes the flow,
+`d0cab30`, adds a setup margin on the gatherer's select registers, tried
+in flow run 046 from the clock tree stage to the ECO stage; no release run
+has built it yet. The release notes (Mammoth-NPRACH release notes) list
 what each release holds and why it changed.
 
 ## Targets and results
