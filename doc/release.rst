@@ -117,8 +117,11 @@ routed design 0.235 ns pessimistic, against the target of a 0.15 ns miss
 optimistic, which the margin covers. The worst path at sign-off is now
 the gatherer's select stage, the head beat's tag through the stalls to the
 load enable of the 384 select registers behind seven ``buf_4`` fanout
-buffers in series; it is the one path that misses with the kit's Liberty,
-and a margin on the select registers is the next step.
+buffers in series; it is the one path that misses with the kit's Liberty.
+Flow run 046 adds a margin of 0.75 ns on the select registers (``d0cab30``),
+which meets the kit's Liberty in setup (+0.117 ns on the ECO stage's
+database) but leaves its hold at -0.004 ns at the fast corner, since the
+ECO stage's patch rounds repair hold to 0.02 ns only.
 
 Release 1.1
 -----------

@@ -259,9 +259,14 @@ Release 1.2: the kit's cell Liberty on the gatherer's select stage
   seven ``buf_4`` fanout buffers in series, and the kit's tables make each
   of its stages 1 to 3% slower (0.136 ns of slack over the path). Every other
   corner and mode meets (hold +0.011 ns at the fast corner). Release 1.2
-  must meet the probe at every corner, so no release was made. The next
-  step is a margin on the select registers in ``flow/closure_margin.tcl``,
-  as for the read and the decode.
+  must meet the probe at every corner, so no release was made. A margin of
+  0.75 ns on the select registers in ``flow/closure_margin.tcl`` (flow run
+  046, from run 045's clock tree database to the ECO stage) makes the
+  global-route repair buffer that enable: the kit's Liberty then meets
+  setup by 0.117 ns, but reads hold at -0.004 ns at the fast corner,
+  since the ECO stage's patch rounds repair hold to 0.02 ns and the kit's
+  tables read hold 0.026 to 0.032 ns worse than the flow's. The patch
+  rounds' hold margin is the next change.
 
 Release 1.2: global-route estimate against the routed design
   In flow run 045 the global route reads +0.011 ns (lane paths) and the
