@@ -265,8 +265,10 @@ Release 1.2: the kit's cell Liberty on the gatherer's select stage
   global-route repair buffer that enable: the kit's Liberty then meets
   setup by 0.117 ns, but reads hold at -0.004 ns at the fast corner,
   since the ECO stage's patch rounds repair hold to 0.02 ns and the kit's
-  tables read hold 0.026 to 0.032 ns worse than the flow's. The patch
-  rounds' hold margin is the next change.
+  tables read hold 0.026 to 0.032 ns worse than the flow's. With every
+  round's hold repair at 0.05 ns (flow run 047, not in the flow) the fast
+  corner meets (+0.014 ns), but one endpoint reads -0.000 ns at the slow
+  corner, so the kit's hold needs a margin at every corner.
 
 Release 1.2: global-route estimate against the routed design
   In flow run 045 the global route reads +0.011 ns (lane paths) and the

@@ -487,3 +487,13 @@ WNS, TNS and hold are sign-off's own.
      - not read
      - not read
      - the select stage, run 045's worst path and its one miss with the kit's cell Liberty, gets the global-route repair's attention (66 endpoints, 22 buffers): routed +0.267 ns before the ECO stage, +0.236 ns after it, no useful skew; with the kit's Liberty setup meets by 0.117 ns, but hold reads -0.004 ns at the fast corner, since the patch rounds repair hold to 0.02 ns. WNS and hold are the ECO stage's
+   * - 047
+     - ``d0cab30`` with every ECO round's hold repair at 0.05 ns (trial, not committed), on run 046's routed database, 12 threads
+     - ECO stage
+     - +0.236
+     - 0
+     - +0.050
+     - 0
+     - not read
+     - not read
+     - the kit's cell Liberty then meets hold at the fast corner (+0.014 ns) but reads -0.000 ns on one endpoint at the slow corner, so the change stays out of the flow. WNS and hold are the ECO stage's

@@ -122,7 +122,9 @@ These items are open:
   gives +0.117 ns with the kit's Liberty, but there the kit's hold reads
   -0.004 ns at the fast corner, because the ECO stage's patch rounds
   repair hold to 0.02 ns and the kit's tables read hold about 0.03 ns
-  worse; the patch rounds' hold margin is the next change
+  worse. Repairing hold to 0.05 ns in every round (run 047, not in the
+  flow) meets the kit's hold at the fast corner (+0.014 ns) but leaves
+  one endpoint at -0.000 ns at the slow corner, which is the next item
 - release 1.2: the global-route estimate reads the routed design 0.235 ns
   pessimistic (+0.011 ns on the lane against +0.246 ns routed; target
   0.15 ns), while on the gatherer's read alone it is still 0.355 ns
