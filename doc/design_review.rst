@@ -25,9 +25,11 @@ First review
        update would start while the first is at candidate 5 and overwrite its
        hop sums; start-up writes to H1 collide with lane 0's reads.
      - high
-     - At most one update in flight. The gatherer stalls before a history
-       write to a set not yet replayed and before the last symbol of the next
-       repetition until the update has sent its last report beat.
+     - At most one update in flight. The gatherer holds a beat at the head
+       of its two-entry input buffer while it would write a set not yet
+       replayed. It holds a beat of the symbol that completes the next
+       repetition, or one that starts an occasion, until the update has sent
+       its last report beat. ``tone_ready`` falls once both entries are full.
      - bench runs ``workload`` (``update_cycles``, ``tone_ready`` seen low) and
        ``backpressure``
      - passes (bench ``workload``: 15,914 cycles; ``backpressure``)

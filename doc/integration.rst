@@ -240,7 +240,10 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-synchronizer on their own clock after two edges. Each must stay low for at
+synchronizer on their own clock. The register-port side leaves reset at the
+second ``cfg_clk`` edge after ``cfg_rst_n`` rises, and the core side at the
+third ``clk`` edge after ``rst_n`` rises (two synchronizer edges and a reset
+stage of each unit). Each must stay low for at
 least 100 ns (five ``cfg_clk`` periods and fourteen ``clk`` periods), and
 both clocks must run during a reset, so that each domain sees the other's
 reset through its synchronizer before either side restarts.

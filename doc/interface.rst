@@ -152,9 +152,11 @@ A symbol is 96 beats, one for each antenna and bin, in any order. There may be
 any number of idle cycles between beats. The framing, the error rules and the
 occasion start are in the design plan (Occasions and framing).
 
-``tone_ready`` is low during a core reset, and high otherwise except in the
-three stall cases of the update schedule. It never depends combinationally on
-``tone_valid``.
+``tone_ready`` is low during a core reset and otherwise only while the
+gatherer's two-entry input buffer is full, which happens only in the three
+stall cases of the update schedule. It never depends combinationally on
+``tone_valid``. ``tone_ready`` rises at the fourth ``clk`` edge after
+``rst_n`` rises (at the first with ``scan_mode`` at 1).
 
 Report output
 -------------
@@ -179,8 +181,13 @@ and holds all four until it sees ``cfg_ack`` high at a ``cfg_clk`` edge.
 ``cfg_ack`` is high for exactly one cycle per request and carries
 ``cfg_rdata`` for a read (``cfg_rdata`` is 0 after a write). The master may
 raise the next request in the cycle after ``cfg_ack``, with no idle cycle, and
-that request starts a new transfer. A transfer takes about eight ``cfg_clk``
-cycles.
+that request starts a new transfer. At the rated clocks a transfer takes 7
+or 8 ``cfg_clk`` cycles, from the first edge that samples ``cfg_req`` high
+to the edge that samples ``cfg_ack`` high, and up to 10 for a request raised
+within three cycles after a reset ends. A request held through a reset is
+acknowledged 10 to 12 cycles after the reset ends. ``cfg_clk`` may stop
+between or within transfers outside a reset, and a transfer in flight ends
+when it runs again.
 
 The registers live in the core domain, so a transfer crosses to ``clk`` and
 back. The port side loads address, direction and data into held registers
@@ -244,7 +251,10 @@ Addresses are word addresses. Addresses not listed read 0 and ignore writes.
      - 0 ``FORMAT_ERROR``, 1 ``BUSY``, 2 ``IN_OCCASION``, 15:8 ``REP_COUNT``
      - 0
      - sticky framing error (write 1 to clear), update in flight, occasion
-       open, repetitions completed in this occasion (mod 256)
+       open (cleared by a framing error), repetitions completed in this
+       occasion (mod 256). ``REP_COUNT`` counts a repetition once its last
+       beat is taken, before its update. It is cleared at an occasion start
+       and kept after a framing error.
    * - 0x0007
      - ``UPDATE_COUNT``
      - RO
@@ -277,13 +287,16 @@ Where requests meet
        (estimator write-back before transform reads, lane 0 before lane 1)
        and the results do not depend on it
    * - report back-pressure
-     - the update stalls; nothing is lost; ``tone_ready`` falls when the
-       stream reaches stall case 2 or 3
+     - the update stalls; nothing is lost; a beat of stall case 2 or 3 is
+       held at the head of the gatherer's input buffer, and ``tone_ready``
+       falls once the beat behind it has been taken
    * - tone stream held by ``tone_ready``
-     - the held beat is taken later unchanged; a stream that waits is never
-       dropped
+     - the beats in the input buffer wait unchanged and act when they leave
+       its head; a stream that waits is never dropped
    * - occasion start during an update
-     - held (stall 3) until the update's last report beat is sent
+     - held at the head of the input buffer (stall 3) until the update's last
+       report beat is sent; only then does it copy ``CELL_ID``, change
+       ``STATUS`` and set any ``FORMAT_ERROR``
 
 Resets
 ------

@@ -45,7 +45,8 @@ Pseudo-random hop
 ``f(t) = (f(t-1) + (sum of c(n) * 2^(n - 10t - 1) for n = 10t+1 .. 10t+9) mod 11 + 1) mod 12``
 with ``f(-1) = 0``. ``c(n)`` is the length-31 Gold sequence of
 3GPP TS 36.211, section 7.2, with ``c_init`` equal to the cell identity
-register (``CELL_ID``, 0 to 503): ``x1(0) = 1``, ``x1(1..30) = 0``,
+register (``CELL_ID``, 0 to 503, and values 504 to 511 are used as
+``c_init`` as they stand): ``x1(0) = 1``, ``x1(1..30) = 0``,
 ``x2(i)`` = bit i of ``c_init``, ``x1(n+31) = x1(n+3) xor x1(n)``,
 ``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)`` and
 ``c(n) = x1(n+1600) xor x2(n+1600)``.
@@ -289,8 +290,10 @@ untagged beat inside the first symbol and a second tagged symbol right after
 the first are both errors. An occasion start that
 arrives while a symbol or repetition is incomplete is also an error, but the
 new occasion starts. On an error the sticky ``FORMAT_ERROR`` bit is set and the
-gatherer drops beats until the next occasion start. A repetition that was not
-completed never starts an update.
+gatherer drops beats until the next occasion start. Outside an occasion
+(before the first start, or after an error) beats are dropped without an
+error, and a start there is an error only if its own bin is above 47. A
+repetition that was not completed never starts an update.
 
 Update schedule
 ---------------
@@ -316,21 +319,30 @@ With one lane, the update takes two phases.
    * - total, against 25,000 (bench run ``workload``)
      - 15,914
 
+With more lanes the replay phase is set by the busiest lane: 48, 24, 24 or
+12 candidates for one to four lanes, at about 4W + 18 cycles each.
+
 In the replay phase the lanes replay every candidate and write its five
 correlation words (track state used and the four hop sums). The transform
 phase then takes the candidates in order. It starts only when the replay
 phase has ended, so the lanes and the transform never compete for the
 correlation memory.
 
-At most one update is in flight. The gatherer holds ``tone_ready`` low in three
-cases, each only while an update is in flight:
+At most one update is in flight. The gatherer checks each beat at the head
+of a two-entry input buffer and holds it there in three cases, each only
+while an update is in flight:
 
-#. before a beat that would write the history memory of a set whose
-   candidates are not all replayed yet in this update;
-#. before a beat of the fifth symbol of group 3 (the one that would complete
-   the next repetition), until the update has sent its last report beat;
-#. before a beat that starts an occasion, until the update has sent its last
+#. a beat that would write the history memory of a set whose candidates are
+   not all replayed yet in this update;
+#. a beat of the fifth symbol of group 3 (the one that would complete the
+   next repetition), until the update has sent its last report beat;
+#. a beat that starts an occasion, until the update has sent its last
    report beat.
+
+``tone_ready`` is low while both entries are full, so the held beat and the
+beat behind it have been taken. They wait unchanged, and a held beat acts
+only when it leaves the head (a held occasion start copies ``CELL_ID``,
+changes ``STATUS`` and sets any ``FORMAT_ERROR`` after the update).
 
 The first case protects the window whatever the bin order; the second and
 third keep updates from overlapping and keep an occasion from clearing state
@@ -341,8 +353,10 @@ Configuration snapshot
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer copies ``THRESHOLD``, ``FREQ_SHIFT``, ``DRIFT_SHIFT``,
-``GAP_SHIFT``, ``FREQ_INIT`` and ``DRIFT_INIT`` at the start of each update and
-uses only the copy. A write takes effect from the next update. ``CELL_ID`` is
+``GAP_SHIFT``, ``FREQ_INIT`` and ``DRIFT_INIT`` for each update and uses only
+the copy. It takes the snapshot 7 ``clk`` cycles after the beat that
+completes the repetition is accepted, so a write acknowledged before that
+beat is in it. A later write takes effect from the next update. ``CELL_ID`` is
 copied at each occasion start.
 
 Hardware structure
