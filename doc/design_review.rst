@@ -144,14 +144,15 @@ First review
      - placed and routed slack per lane
      - passes: routed +2.999 ns at the slow corner (flow run 038; +3.025 ns in run 036, +2.991 ns in run 035, +3.013 ns in run 028; +2.668 ns on the frozen RTL in runs 025 and 027, +2.876 ns in runs 022 and 023)
    * - R15
-     - Sign-off lets the netlist hold 1.5 times ``cells``, so 64,000 admits
-       96,000 logic cells.
-     - adopted
-     - The limit is a ceiling at twice the planned size, so the sign-off
-       configuration sets the size ratio to 1.0 and the check holds the
-       netlist to 64,000.
+     - A ``cells`` limit of 64,000 would let the size check pass 96,000
+       logic cells, three times the planned 32,000.
+     - medium
+     - The limits hold the planned 32,000, and the check holds the
+       synthesized netlist to 1.5 times that, 48,000 logic cells.
      - sign-off ``size``
-     - passes: 61,388 logic cells with release 1.2's 30 new gates, whose exact enables drop the hold multiplexers (synthesis of ``a75c362``, flow runs 041, 042 and 045), so the size ratio stays at 1.0; 63,575 logic cells against the 64,000 ceiling (flow runs 036 and 038, whose changes took cells out or added only buffers, so the size ratio stays at 1.0); 63,966 (flow run 035, with the timing fixes after the freeze); 62,506 (flow run 028); 62,888 once synthesis removes the logic that only the adders' kept nets held (flow runs 024 to 027); 64,353 before (flow runs 018 to 023)
+     - missed: 61,388 logic cells at one lane against 48,000, where two
+       lanes are planned (synthesis of ``a75c362``, RTL of flow runs 042
+       and 045), listed in ``signoff/pending``
 
 Second review
 -------------

@@ -541,10 +541,13 @@ for one lane.
 The design is therefore about 1.6 times the planned 32,000 cells even at one
 lane. A lane alone is about 21,000 cells against the 11,000 of the first
 estimate, because its 16 multipliers dominate. The limits give ``cells`` as
-64,000, the ceiling at twice the plan. Sign-off would let the netlist hold
-1.5 times that, so our configuration sets its size ratio to 1.0 and the check
-holds the netlist to the ceiling itself. The design holds about
-9,700 flops at one lane, of which 3,648 are the gatherer's accumulators.
+the planned 32,000, and sign-off holds the synthesized netlist to 1.5 times
+that, 48,000 logic cells (buffers and ties aside). The design misses it at
+one lane: sign-off's ``size`` counts 61,388 logic cells in the synthesized
+netlist of the current RTL (``a75c362``, flow runs 042 and 045), and two
+lanes, as planned, would add about 21,000 more. The miss stands in
+``signoff/pending``. The design holds about 9,700 flops at one lane, of
+which 3,648 are the gatherer's accumulators.
 
 The outline follows from the measured area. The floorplan script summed the
 standard-cell area after scan replacement (1,117,391 um2 with Booth
@@ -572,14 +575,14 @@ and CORR (2,165 um), each with 40 um halos and 100 um channels, which leaves
 the east end of the die for the gatherer, the peak detector, the report FIFO
 and the pin openings. With Booth multipliers, sign-off's ``size`` check
 counted 64,353 logic cells in the synthesized netlist of the frozen RTL,
-buffers and ties aside (flow runs 018 to 023), 353 over the ceiling. About
-1,465 of them drove nothing. The prefix adders mark every level's nets
+buffers and ties aside (flow runs 018 to 023). About 1,465 of them drove
+nothing. The prefix adders mark every level's nets
 ``(* keep *)`` so that ABC keeps their structure, and the keep also held the
 last level's propagate terms, the carries below each rounding point and 26
 partial-product flops whose bits never carry. Synthesis now drops the keep
 once ABC has mapped the netlist and removes whatever has no load
 (``flow/synth_clean.tcl``), and the check counts 62,888 logic cells (flow run
-024), twice the planned 32,000 but within the ceiling.
+024).
 
 The fixes after the freeze (see RTL freeze below) added cells for timing
 alone. Each figure below is the count of the synthesized netlist of
@@ -607,7 +610,7 @@ changes:
 
 Synthesis maps the changes together differently from each alone, so the
 rows add to more than the difference of 1,460 cells. Release 1.0 counted
-63,966, 34 cells under the ceiling.
+63,966.
 
 Release 1.1 takes cells out. Each figure below is the count of the
 synthesized netlist of release 1.0's RTL with that one change put in, less
@@ -628,9 +631,6 @@ release 1.0's count:
    * - total, sign-off's count (flow runs 036 and 038; the flow changes of
        run 038 add buffers only, which the count leaves aside)
      - 63,575 (63,966 in flow run 035)
-
-The count leaves 425 cells under the ceiling, so the review
-table's R15 keeps the size ratio at 1.0.
 
 Release 1.2's gates take cells out as well, because a register whose
 gate's enable is its exact load condition needs no hold multiplexer. Each
@@ -660,9 +660,7 @@ figure below is sign-off's count of the synthesized netlist of release
 
 The gates, their enables and the new valid stages are within these
 figures, which do not add up to the merged count because synthesis maps
-the changes together differently. The count leaves 2,612 cells under the
-ceiling, so the review
-table's R15 keeps the size ratio at 1.0. The netlist holds 10,206
+the changes together differently. The netlist holds 10,206
 registers (10,201 in release 1.1) and 129 clock gates (99).
 
 Unreachable limits

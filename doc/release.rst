@@ -24,6 +24,10 @@ with ``make signoff``.
      - flow run 035
      - SIGNOFF OPEN, mutant check open
 
+Both releases miss the size target of 48,000 logic cells (1.5 times the
+planned 32,000) at one lane, with 63,966 in release 1.0 and 63,575 in
+release 1.1, which their release runs judged against 64,000.
+
 Flow run 036, the first release run for 1.1, built ``1e79f81`` and ended in
 SIGNOFF FAIL (slack, -0.063 ns); no release was made from it. Flow run 042,
 the first release run for 1.2, built ``a75c362`` and ended in SIGNOFF OPEN
@@ -47,7 +51,9 @@ check passed and failed on its spoiled input. It meets every power target
 and every kept timing target but one: ``make kit-liberty`` reads -0.008 ns
 at the slow corner in functional mode on the gatherer's select stage
 (``head_data[39]`` to ``select_q_low_1[55]``, +0.128 ns with the flow's
-Liberty 0.1.3), so no release was made from it.
+Liberty 0.1.3), so no release was made from it. Its RTL counts 61,388
+logic cells at one lane, which misses the size target of 48,000 (run 045
+judged size against 64,000).
 
 Every power change below was made for a line of the power table of release
 1.1 (design plan, Power), and flow run 045 shows what each gave.
@@ -303,6 +309,9 @@ Each is described with its reason in the sign-off status document
      - a fault of the command, which stops every equivalence proof at 20 s
        of processor time; the five survivors change nothing at the ports
        and ``make mutant-proofs`` proves two of them equivalent
+   * - size
+     - 63,575 logic cells at one lane against 48,000
+     - the lane's 16 multipliers, with one lane where two are planned
    * - routed design before the ECO stage
      - -0.529 ns on the gatherer's read (target: met, or missed by under
        0.1 ns)
@@ -390,8 +399,8 @@ them passed.
      - at most 25,000 cycles
      - 15,914 cycles
    * - logic cells
-     - at most 64,000
-     - 63,966
+     - about 32,000, two lanes planned
+     - 63,966 at one lane, missed
    * - outline
      - 3,107,251 um2, frozen
      - die 3528.00 x 880.74 um
@@ -517,16 +526,16 @@ Each item is described with its reason in the sign-off status document
      - -0.616 ns (lane conjugate rows) and -0.599 ns (gatherer group
        rounding) before the ECO stage, +0.107 ns after it with useful skew
        on 22 registers
-     - a plain 19-bit rounding addition and detailed-routing detours; the
-       fix at its cause waits for room under the size ceiling
+     - a plain 19-bit rounding addition and detailed-routing detours,
+       fixed at their cause in release 1.1
    * - kit cell Liberty 0.1.4
      - setup -0.151 ns at 17 endpoints, slow corner, functional mode; hold
        met
      - the flow and sign-off read the platform's 0.1.3; the paths are
        those of the item above
-   * - size margin
-     - 63,966 logic cells against 64,000
-     - the timing fixes after the freeze
+   * - size
+     - 63,966 logic cells at one lane against 48,000
+     - the lane's 16 multipliers, with one lane where two are planned
    * - hold margin
      - +0.051 ns at the fast corner
      - the ECO stage repairs hold to 0.05 ns and no more

@@ -23,14 +23,19 @@ levels, faults and record do not apply to this run.
 Setup meets by 0.230 ns at the slow corner with no clock buffer for useful
 skew, hold by 0.050 ns at the fast corner in both modes, and the kit's cell
 Liberty 0.1.4 meets at every corner in both modes (``make kit-liberty``).
-Size (63,575 logic cells against the ceiling of 64,000), DRC on the
-kit's decks, LVS, IR drop, power, antennas, clock-pin slew and port skew,
+DRC on the kit's decks, LVS, IR drop, power, antennas, clock-pin slew and port skew,
 slew and capacitance, gate simulation, coverage, equivalence, crossings,
 placement, macros, grid, routing, the goals and the constraint checks all
 pass. Every one of the project's own checks passes (see Own checks below).
 The routed design before the ECO stage still misses setup by 0.529 ns on
 the gatherer's read, which the global-route estimate does not foresee
 (Open items below).
+
+Size is missed. The limits plan about 32,000 logic cells with two lanes,
+and sign-off's ``size`` holds the synthesized netlist to 1.5 times that,
+48,000 logic cells, buffers and ties aside. Release 1.1's netlist counts
+63,575 at one lane (run 038, which judged it against 64,000), and release
+1.2's 61,388 (runs 042 and 045). The miss stands in ``signoff/pending``.
 
 Release 1.2 is in progress. Its first release run, flow run 042, built
 ``a75c362`` and reached +0.123 ns at sign-off only with two clock buffers
@@ -94,8 +99,9 @@ Targets and results
      - 15,914 cycles
      - bench run ``workload``
    * - size
-     - 32,000 logic cells planned, ceiling 64,000
-     - 63,575 logic cells by sign-off's count, buffers and ties aside
+     - about 32,000 logic cells, two lanes planned (sign-off's bar 48,000)
+     - **missed**: 63,575 logic cells at one lane by sign-off's count,
+       buffers and ties aside (61,388 in runs 042 and 045)
      - sign-off ``size``, run 038
    * - outline, frozen at RTL freeze
      - 4:1, 53% starting utilization
@@ -250,6 +256,15 @@ own checks are each seen to fail on a spoiled input.
 Open items
 ----------
 
+Size
+  Sign-off's ``size`` counts 61,388 logic cells in the synthesized netlist
+  of the current RTL at one lane (runs 042 and 045; 63,575 for release 1.1
+  in run 038) against 48,000, which is 1.5 times the planned 32,000. A
+  lane alone is about 21,000 cells, most of them in its 16 multipliers, and
+  the design has one lane where two are planned, so the planned two lanes
+  would add about 21,000 more (design plan, Size and lane count). The miss
+  stands in ``signoff/pending``.
+
 Release 1.2: the kit's cell Liberty on the gatherer's select stage
   In flow run 045 ``make kit-liberty`` reads -0.008 ns at the slow corner
   in functional mode on one endpoint, ``head_data[39]`` to
@@ -313,7 +328,7 @@ Mutant check
   as since ``b9c40cd``, and it is in ``signoff/pending`` as a fault of the
   command. Tried again on signoff 1.6d for release 1.1, alone and in run
   038, it gave the same draw, verdicts and survivors. On release 1.2's gated
-RTL, alone (``signoff run --only mutants``) and in runs 042 and 045, it
+  RTL, alone (``signoff run --only mutants``) and in runs 042 and 045, it
 reads 25 of 30 and 19 of 20 with the survivors of the pending list's row. All five survivors are
   equivalent at the ports, as the design plan (Surviving mutants) explains,
   so no test can show them. Sign-off stops each proof at a fixed 20 s of

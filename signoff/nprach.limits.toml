@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells; ceiling at twice that
-cells = 64000
+# about 32,000 cells plus six SRAM macros, as the requirements plan it
+cells = 32000
 
 [limits]
 ir_drop_pct = 3.0

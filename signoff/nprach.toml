@@ -3,11 +3,6 @@ include = ["signoff/nprach.limits.toml", "signoff/nprach.sources.toml"]
 design = "design.json"
 patience = 4
 
-# The locked cells figure is the ceiling, twice the planned 32,000, so the
-# netlist may hold it once and not the default 1.5 times.
-[limits]
-size_ratio = 1.0
-
 [files]
 synth = "build/flow/results/1_synth.v"
 odb = "build/flow/results/6_final.odb"

@@ -13,7 +13,8 @@ derotate-and-correlate lane and six SRAM macros.
 
 The design is **not signed off**. The current release is 1.1, commit
 `ab81f16` (flow inputs of `99a1692`, flow run 038, SIGNOFF OPEN with only
-the mutant check open). Its release run built `55f4773` with `make signoff`
+the mutant check open, size judged against 64,000 logic cells; it misses
+the size target of 48,000). Its release run built `55f4773` with `make signoff`
 from a clean clone with an empty build folder, beside the locked limits and
 testbench. It was stopped in the ECO stage once run 037 had shown that the
 shift step ends on a command that OpenROAD does not have, and `99a1692`
@@ -27,9 +28,9 @@ commits since release 1.1 hold release 1.2's power work (load-enable
 clock gating, balancing pads behind the gates, an extraction between the
 ECO stage's repairs, setup margins for the global-route repairs). Its
 second release run, flow run 045, built `09fd2cb` and meets every target
-of release 1.2 but one: the kit's cell Liberty 0.1.4 misses setup by
+of release 1.2 but two: the kit's cell Liberty 0.1.4 misses setup by
 0.008 ns on one path at the slow corner, so it makes no release yet (see
-Release 1.2 below). The commit after it that changes the flow,
+Release 1.2 below), and size is missed, as in every release. The commit after it that changes the flow,
 `d0cab30`, adds a setup margin on the gatherer's select registers, tried
 in flow run 046 from the clock tree stage to the ECO stage; no release run
 has built it yet. The release notes (Mammoth-NPRACH release notes) list
@@ -42,7 +43,7 @@ what each release holds and why it changed.
 | setup, slow corner | 7.14 ns period | +0.230 ns, TNS 0 | 038 |
 | hold, fast corner | met | +0.050 ns in both modes; removal +0.069 ns in shift, +0.159 ns functional | 038 |
 | update time | at most 25,000 cycles | 15,914 cycles | 038, bench `workload` |
-| size | 64,000 logic cells at most | 63,575 | 038 |
+| size | about 32,000 logic cells, two lanes planned (sign-off's bar 48,000) | **63,575 at one lane, missed** | 038 |
 | outline | 4:1, 53% starting utilization | 3528.00 x 880.74 um, 53.36% | 038 |
 | static IR drop | 3% per rail | 0.07% VDD (0.88 mV), 0.08% VSS (0.92 mV) | 038 |
 | phase-generator loop slack per lane, routed, slow corner | reported | lane 0, the only lane: +2.999 ns | 038, `make phase-loop` |
@@ -65,8 +66,8 @@ dummy loads. To keep release 1.1's timing, the global-route stage's
 repairs ask the gatherer's read and the register decode for margins that
 cover their optimistic estimate. Flow run 045 (`make signoff` in a clean
 clone of `09fd2cb`, beside the locked limits and testbench, uninterrupted)
-ended SIGNOFF OPEN with 28 passed and only the mutant check open, and
-every own check passed.
+ended SIGNOFF OPEN with 28 passed and only the mutant check open (size
+judged against 64,000 logic cells), and every own check passed.
 
 | target | specification | run 038 (1.1) | run 042 | run 045 |
 |---|---|---|---|---|
@@ -83,7 +84,7 @@ every own check passed.
 | IR, DRC, LVS, antennas | clean | clean | clean | clean |
 | update cycles | 25,000 | 15,914 | 15,914 | 15,914 |
 | coverage, lines / branches | 90% | 99.75% / 98.93% | 99.75% / 98.91% | 99.75% / 98.91% |
-| size | 64,000 logic cells | 63,575 | 61,388 | 61,388 |
+| size | about 32,000 logic cells, two lanes planned (bar 48,000) | **63,575 at one lane, missed** | **61,388 at one lane, missed** | **61,388 at one lane, missed** |
 | mutants | 26 of 30 | 25 of 30 | **25 of 30, open** | **25 of 30, open** |
 
 Run 045 makes no release. The margins took the routed design from
@@ -115,6 +116,10 @@ buffer for useful skew (39 in release 1.0), setup at sign-off is +0.230 ns
 
 These items are open:
 
+- size: sign-off's `size` counts 61,388 logic cells at one lane (runs 042
+  and 045; 63,575 in release 1.1, run 038) against 48,000, which is 1.5
+  times the planned 32,000. A lane holds 16 multipliers and is about
+  21,000 cells alone, and the design has one lane where two are planned
 - release 1.2: the kit's cell Liberty 0.1.4 misses setup by 0.008 ns on
   the gatherer's select stage in run 045 (`head_data[39]` to
   `select_q_low_1[55]`, +0.128 ns with the flow's Liberty), so no release
